@@ -368,7 +368,9 @@ Status bits
    * - REFUSED
      - preparation refused a resource whose block range does not fit in the
        buffer, whose comb offset is not below its comb, whose PRB count is 0
-       or above 275, or whose jump would reach 2^15. REFUSED_INDEX names it.
+       or above 275, or whose jump 1600 + 2 x m_first would reach 2^15, with
+       m_first = 12 x P_START / comb the element of its first subcarrier.
+       REFUSED_INDEX names it.
    * - SATURATED
      - a lane output or an accumulated slot saturated. SAT names the
        resource.
@@ -472,8 +474,11 @@ Firmware fills a bank for a slot: the descriptors it uses, the bank's
 collision map, BANKj_SLOT and both halves of BANKj_MASK, and then writes
 BANKj_ARM with ARMED = 1. Preparation ignores a bank whose ARMED bit is clear,
 so a half-written mask is never used. While a bank is armed, writes to its
-SLOT and MASK registers get an ERROR response and change nothing. A slot must
-be armed before the first beat of the slot before it arrives.
+SLOT and MASK registers get an ERROR response and change nothing. A bank must
+be armed at least 400 core cycles before the first beat of the first symbol
+that it arms, so that preparation can finish. Two banks serve PRS in
+consecutive slots: the bank of slot S is free again from the first beat of
+slot S + 1, and firmware refills it for slot S + 2 during slot S + 1.
 
 The hardware clears ARMED when the first beat of a later slot arrives. Later
 means that the beat's slot count, frame x 10 x 2^MU + slot, lies 1 to
@@ -606,8 +611,9 @@ one for writes and one for reads.
 - A low-half write stores the half and its word address in the write holding
   register, replacing what was there, and completes at once.
 - A high-half write to the word held there commits the whole word to the
-  macro and completes when it is written. A high-half write with no matching
-  low half gets ERROR and writes nothing.
+  macro, empties the write holding register and completes when the word is
+  written. A high-half write with no matching low half gets ERROR and writes
+  nothing, so a second high half needs a new low half.
 - A low-half read reads the word from the macro, returns bits [31:0] and keeps
   bits [63:32] with the word address in the read holding register.
 - A high-half read of the word held there returns the held half without a
@@ -674,9 +680,10 @@ acknowledge with the response and read data, held until the request falls.
   carried out. Configuration, tables and traffic in the core are untouched.
 
 ``core_rst_n`` alone
-  Pipelines, contexts, counts, status, bank registers and the holding
-  registers clear; descriptor, map and buffer contents stay. ``pt_valid`` and
-  ``est_valid`` are low and FFT beats are ignored until the reset ends (see
+  Every register of the register map returns to its reset value, and the
+  pipelines, contexts, counts and holding registers clear. Descriptor, map
+  and buffer contents stay. The self-test results and ``test_bist_done``
+  clear as well. ``pt_valid`` and ``est_valid`` are low and FFT beats are ignored until the reset ends (see
   Clocks and resets). The acknowledge, response and read-data registers of the
   crossing are not reset. While the core is in reset it answers every request
   with ERROR, and after the reset it answers a request that is still high with
