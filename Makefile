@@ -1,0 +1,127 @@
+# Rebec-PRS build
+
+DESIGN := rebec_prs
+THREADS ?= 8
+BUILD_DIR ?= build/flow
+
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SDC_FILE ?= constraints/$(DESIGN).sdc
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+SYNTH_DIR := $(BUILD_DIR)/synth
+ORFS_DIR := $(BUILD_DIR)/orfs
+STAMP_DIR := $(BUILD_DIR)/stamps
+CHECK_DIR := $(BUILD_DIR)/check
+
+FLOORPLAN_SETTINGS ?= flow/floorplan.mk
+include $(FLOORPLAN_SETTINGS)
+
+# Synthesis settings
+# LVT comes first and the flops and clock gates are LVT only.
+SYNTH_VTS := LVT RVT SLVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_LIBS := $(filter-out %_250407.lib.gz,$(SYNTH_LIBS))
+MACRO_CELLS := fakeram_256x128 fakeram7_128x64
+MACRO_LIBS := $(foreach cell,$(MACRO_CELLS),$(LIB_DIR)/$(cell).lib)
+SYNTH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* \
+	$(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) DHL*_ASAP7_75t_$(vt) DLL*_ASAP7_75t_$(vt) ICG*_ASAP7_75t_$(vt))
+SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
+
+include tools/tools.mk
+
+# Content stamps
+# A stage's stamp is rewritten only when the hash of its inputs changes, so a
+# stage is redone on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(1) > $@.files
+	@{ printf '%s\n' $(2); cat $@.files; } | sha256sum > $@.new
+	@rm $@.files
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+define stage_start
+	@mkdir -p $(BUILD_DIR) && date +%s > $(BUILD_DIR)/.$(1)_start
+endef
+
+define stage_end
+	@echo "$(1) $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/.$(1)_start) )) s at $(THREADS) threads" >> $(BUILD_DIR)/stage_times.txt
+endef
+
+.PHONY: all flow synth floorplan place floorplan-sizes check-floorplan check-floorplan-bad clean FORCE
+
+all: flow
+flow: place
+synth: $(SYNTH_DIR)/$(DESIGN).v
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+place: $(ORFS_RESULTS)/3_place.def
+
+# Synthesis
+$(STAMP_DIR)/synth: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_LIBS) $(MACRO_CELLS) $(MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_EFFORT))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) has no list under files"; exit 1; }
+	$(call stage_start,synthesis)
+	$(run_synthesis)
+	$(call stage_end,synthesis)
+
+# Floorplan, scan swap, pins and power grid
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILE) flow/config.mk $(FLOORPLAN_SETTINGS) \
+	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+
+$(STAMP_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN).v FORCE
+	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_HOME))
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	$(call stage_start,floorplan)
+	$(run_layout_floorplan)
+	$(call stage_end,floorplan)
+
+# Placement with setup repair
+PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/place_repair.tcl flow/write_def.tcl
+
+$(STAMP_DIR)/place: $(ORFS_RESULTS)/2_floorplan.odb FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_HOME))
+
+$(ORFS_RESULTS)/3_place.def: $(STAMP_DIR)/place
+	$(call stage_start,place)
+	$(run_layout_place)
+	$(call stage_end,place)
+
+# Floorplan sizes from the synthesized netlist
+floorplan-sizes: $(SYNTH_DIR)/$(DESIGN).v
+	env SIZE_NETLIST=$< SIZE_TOP=$(DESIGN) SIZE_SETTINGS=$(FLOORPLAN_SETTINGS) SIZE_LEFS="$(SYNTH_LEFS)" \
+	    FP_CHANNEL_CELLS='$(FP_CHANNEL_CELLS)' FP_STREET_CELLS='$(FP_STREET_CELLS)' FP_EAST_CELLS='$(FP_EAST_CELLS)' \
+	  openroad -no_splash -no_init -exit scripts/size_floorplan.tcl
+
+# Floorplan and scan targets of the placed design
+CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CONFIG=flow/config.mk \
+	FP_SYNTH_CELL_AREA=$(FP_SYNTH_CELL_AREA) FP_UTILIZATION=$(FP_UTILIZATION) \
+	FP_REGION_DENSITY=$(FP_REGION_DENSITY) FP_HALO=$(FP_HALO) FP_WEST_WIDTH=$(FP_WEST_WIDTH)
+
+check-floorplan: $(ORFS_RESULTS)/3_place.def
+	$(CHECK_ENV) CHECK_DEF=$< openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+# The same check on a copy with one buffer turned from its orientation, which
+# must fail.
+check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
+	@mkdir -p $(CHECK_DIR)
+	sed -E '0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' $< > $(CHECK_DIR)/turned_buffer.def
+	@if $(CHECK_ENV) CHECK_DEF=$(CHECK_DIR)/turned_buffer.def openroad -no_splash -no_init -exit scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-bad: the check passed a turned buffer"; exit 1; \
+	else \
+	  echo "check-floorplan-bad: the check failed on the turned buffer, as it must"; \
+	fi
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:
