@@ -3,11 +3,14 @@
 // symbol after the current position and the descriptors that carry it. The
 // earlier bank gives the target symbol. Its descriptors are then read again in
 // index order, checked, and turned into shadow contexts: c_init and the phase
-// come from small serial multipliers, and the Gold state from the jump engine,
-// which works on one context while the next is being built.
+// come from small serial multipliers, and the Gold state from the pipelined
+// jump engine, which takes a context while the next is being built. A restart
+// from a register write keeps the shadow set when nothing it was built from
+// has changed.
 module prs_context_prep (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_se,
 
   input  logic        s1_valid,
   input  logic [9:0]  s1_frame,
@@ -24,6 +27,8 @@ module prs_context_prep (
 
   // Resource state
   input  logic [63:0] complete,
+  input  logic [63:0] done,
+  input  logic [63:0] done_clear,
   input  logic [63:0] reference_valid,
   output logic [5:0]  reference_index,
   input  logic [20:0] reference_symbol,
@@ -217,9 +222,10 @@ module prs_context_prep (
 
   // Restart
   logic start_pending;
+  logic write_restart;
   logic restart;
 
-  assign restart = swap || miss || prep_restart || bist_clear || start_pending;
+  assign restart = swap || miss || write_restart || bist_clear || start_pending;
 
   // Scan state
   logic [1:0][13:0] symbol_mask;
@@ -371,6 +377,73 @@ module prs_context_prep (
   assign shadow_clear = state == PREP_SETUP;
   assign shadow_ready = state == PREP_READY && !position_on_target;
 
+  // Bank registers as the scan read them
+  logic             snapshot_clock;
+  logic [1:0]       snapshot_armed;
+  logic [1:0][17:0] snapshot_tag;
+  logic [1:0][63:0] snapshot_mask;
+  logic [1:0]       snapshot_mu;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (state == PREP_SETUP),
+    .test_enable (test_se),
+    .gclk        (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    snapshot_armed <= bank_armed;
+    snapshot_tag <= bank_tag;
+    snapshot_mask <= bank_mask;
+    snapshot_mu <= cfg_mu;
+  end
+
+  // Restart by a register write
+  // A write restarts preparation only if it can change the shadow set: the
+  // numerology changed, or a bank that is or was armed for a slot up to the
+  // target's slot changed or had a DONE bit of its mask cleared. Banks for
+  // later slots and banks disarmed after an earlier slot cannot move the
+  // target, so firmware can arm the next slot while the shadow waits. The
+  // decision is registered, since restart fans out to the whole preparation.
+  logic [1:0] bank_changed;
+  logic [1:0] bank_cleared;
+  logic [1:0] cleared_since;
+  logic [1:0] held_for_target;
+  logic [1:0] armed_up_to_target;
+  logic [1:0] bank_spoils;
+  logic       keep_shadow;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      bank_changed[j] = bank_armed[j] != snapshot_armed[j] || bank_tag[j] != snapshot_tag[j]
+                        || bank_mask[j] != snapshot_mask[j];
+      bank_cleared[j] = |(done_clear & done & bank_mask[j]);
+      held_for_target[j] = snapshot_armed[j] && snapshot_tag[j] == {target_frame, target_slot};
+      armed_up_to_target[j] = bank_armed[j]
+                              && !slot_after(bank_tag[j][17:8], bank_tag[j][7:0], target_frame, target_slot);
+      bank_spoils[j] = (bank_changed[j] || bank_cleared[j] || cleared_since[j])
+                       && (held_for_target[j] || armed_up_to_target[j]);
+    end
+  end
+
+  assign keep_shadow = target_valid && !(|bank_spoils) && cfg_mu == snapshot_mu;
+
+  always_ff @(posedge clk) begin
+    if (reset || state == PREP_SETUP) begin
+      cleared_since <= '0;
+    end else begin
+      cleared_since <= cleared_since | bank_cleared;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_restart <= 1'b0;
+    end else begin
+      write_restart <= prep_restart && !keep_shadow;
+    end
+  end
+
   // Symbol mask of each bank, from the position at the start
   always_ff @(posedge clk) begin
     if (state == PREP_SETUP) begin
@@ -498,14 +571,20 @@ module prs_context_prep (
   logic [13:0] frame_tens;
   logic [16:0] slot_count;
   logic [20:0] symbol_count;
+  logic [20:0] reference_count;
+  logic [15:0] symbol_wrapped;
   logic [15:0] period;
   logic [11:0] init_factor;
 
+  // The reference registers of all descriptors load from their own copy of
+  // the symbol count, to keep that fan-out off the subtractors.
   always_ff @(posedge clk) begin
     frame_tens <= {1'b0, target_frame, 3'b000} + {3'b000, target_frame, 1'b0};
     init_factor <= {target_slot, 4'b0000} - {3'b000, target_slot, 1'b0} + {8'd0, target_symbol} + 12'd1;
     slot_count <= ({3'b000, frame_tens} << cfg_mu) + {9'd0, target_slot};
     symbol_count <= {slot_count, 4'b0000} - {3'b000, slot_count, 1'b0} + {17'd0, target_symbol};
+    reference_count <= {slot_count, 4'b0000} - {3'b000, slot_count, 1'b0} + {17'd0, target_symbol};
+    symbol_wrapped <= symbol_count[15:0] + period;
     period <= 16'(21'd143360 << cfg_mu);
   end
 
@@ -515,6 +594,8 @@ module prs_context_prep (
   logic [5:0]  build_index;
   logic        build_complete;
   logic        build_reference_valid;
+  logic [3:0]  build_first_symbol;
+  logic [3:0]  build_last_symbol;
 
   assign build_take = state == PREP_ALLOCATE && build_state == BUILD_IDLE && fetch_valid && !restart;
   // The reference symbol comes from a register in the resource state, a
@@ -528,14 +609,14 @@ module prs_context_prep (
       build_index <= fetch_index;
       build_complete <= complete[fetch_index];
       build_reference_valid <= reference_valid[fetch_index];
+      build_first_symbol <= lowest_symbol(fetch_word0[D0_SYMBOLS_LSB +: 14]);
+      build_last_symbol <= highest_symbol(fetch_word0[D0_SYMBOLS_LSB +: 14]);
     end
   end
 
   // Derived fields
   logic [3:0]  comb;
   logic [15:0] symbols_wide;
-  logic [3:0]  first_of_mask;
-  logic [3:0]  last_of_mask;
   logic [3:0]  stagger;
   logic [14:0] element_first;
   logic [14:0] half_jump;
@@ -553,15 +634,14 @@ module prs_context_prep (
   logic [13:0] derive_steps;
   logic        derive_before_reference;
   logic [15:0] derive_symbol_difference;
+  logic [15:0] derive_wrapped_difference;
   logic [15:0] derive_phase_step;
   logic [12:0] derive_prb_last;
   logic [11:0] derive_slot_offset;
 
   assign comb = comb_size(build_word0.comb);
   assign symbols_wide = {2'b00, build_word0.symbols};
-  assign first_of_mask = lowest_symbol(build_word0.symbols);
-  assign last_of_mask = highest_symbol(build_word0.symbols);
-  assign stagger = comb_stagger(build_word0.comb, target_symbol - first_of_mask);
+  assign stagger = comb_stagger(build_word0.comb, target_symbol - build_first_symbol);
   assign k0_remainder = 4'({build_word0.p_start[1:0], 2'b00} + {build_word0.p_start[1:0], 3'b000});
   assign block_end = {2'b00, build_word1.base_block, 4'b0000}
                      + {2'b00, build_word0.n, 3'b000} + {3'b000, build_word0.n, 2'b00}
@@ -584,7 +664,7 @@ module prs_context_prep (
     if (build_state == BUILD_DERIVE) begin
       derive_comb <= comb;
       derive_has_target <= symbols_wide[target_symbol];
-      derive_last_symbol <= target_symbol == last_of_mask;
+      derive_last_symbol <= target_symbol == build_last_symbol;
       derive_offset_sum <= {1'b0, build_word0.k_offset} + {1'b0, stagger};
       derive_refuse_count <= build_word0.n == 9'd0 || build_word0.n > 9'd275;
       derive_refuse_offset <= build_word0.k_offset >= comb;
@@ -593,6 +673,7 @@ module prs_context_prep (
       derive_steps <= half_jump[13:0];
       derive_before_reference <= symbol_count < reference_symbol;
       derive_symbol_difference <= symbol_count[15:0] - reference_symbol[15:0];
+      derive_wrapped_difference <= symbol_wrapped - reference_symbol[15:0];
       derive_prb_last <= {1'b0, build_word0.p_start} + {4'd0, build_word0.n} - 13'd1;
       derive_slot_offset <= {build_word1.base_block - element_slot_block(build_word0.p_start), 4'b0000};
       case (build_word0.comb)
@@ -612,7 +693,7 @@ module prs_context_prep (
   assign offset = derive_offset_sum >= {1'b0, derive_comb} ? 4'(derive_offset_sum - {1'b0, derive_comb})
                                                             : derive_offset_sum[3:0];
   assign elapsed = !build_reference_valid ? '0
-                 : derive_before_reference ? derive_symbol_difference + period
+                 : derive_before_reference ? derive_wrapped_difference
                  : derive_symbol_difference;
 
   assign decide_skip = build_complete || !derive_has_target;
@@ -625,7 +706,7 @@ module prs_context_prep (
 
   assign reference_load = decide_allocate && !build_reference_valid;
   assign reference_load_index = build_index;
-  assign reference_load_symbol = symbol_count;
+  assign reference_load_symbol = reference_count;
   assign reference_load_repetitions = build_word0.repetitions;
 
   // Serial multipliers
@@ -668,9 +749,7 @@ module prs_context_prep (
           build_state <= BUILD_FINISH;
         end
         default: begin
-          if (!jump_busy) begin
-            build_state <= BUILD_IDLE;
-          end
+          build_state <= BUILD_IDLE;
         end
       endcase
     end
@@ -739,7 +818,7 @@ module prs_context_prep (
   end
 
   // Shadow writes
-  assign jump_start = build_state == BUILD_FINISH && !jump_busy && !restart && !bist_running;
+  assign jump_start = build_state == BUILD_FINISH && !restart && !bist_running;
   assign context_mask = 12'd1 << context_index;
   assign static_write = jump_start ? context_mask : '0;
   assign write_prb_first = build_word0.p_start;

@@ -340,12 +340,20 @@ module prs_contexts (
 
   logic        s3_end;
   logic [63:0] blocked;
+  logic [CONTEXTS-1:0] context_blocked;
 
   // A retire that completes its resource is counted three cycles later, so
   // the next elements of that resource are blocked while the event waits.
   // Events of this beat and the one before are left out, since the element
   // that retired the context must pass.
   assign blocked = complete | ((retire_q2 | retire_q3) & final_repetition);
+
+  // Every context looks up its own resource while the winner is chosen
+  always_comb begin
+    for (int i = 0; i < CONTEXTS; i++) begin
+      context_blocked[i] = blocked[active_resource[i]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -365,7 +373,7 @@ module prs_contexts (
     s3_phase <= winner_phase;
     s3_slot_index <= subcarrier_q + winner_offset;
     s3_scale <= winner_scale;
-    s3_blocked <= blocked[winner_resource];
+    s3_blocked <= |(winner & context_blocked);
   end
 
   // Retire events

@@ -1,7 +1,8 @@
 // Gold sequence jump-ahead: moves x1 and x2 of TS 38.211, section 5.2.1, by
-// J steps, one constant power-of-two matrix per set bit of J and per cycle.
-// Bit i of a state register holds x(n+i), so bit 0 is the next element. J is
-// always even, so the engine has the matrices for 2^1 to 2^14 only.
+// J steps. J is always even, and stage k applies the constant matrix for
+// 2^(k+1) steps when bit k of J / 2 is set, so every jump takes fourteen
+// cycles and a new one can enter each cycle. Bit i of a state register holds
+// x(n+i), so bit 0 is the next element.
 module prs_gold_jump (
   input  logic        clk,
   input  logic        reset,
@@ -16,6 +17,8 @@ module prs_gold_jump (
   output logic [30:0] x1,
   output logic [30:0] x2
 );
+
+  localparam int STAGES = 14;
 
   typedef logic [30:0][30:0] matrix_t;
 
@@ -56,58 +59,67 @@ module prs_gold_jump (
     return result;
   endfunction
 
-  logic [13:0] remaining;
-  logic [13:0] lowest;
-  logic [30:0] next_x1;
-  logic [30:0] next_x2;
-  logic [13:0][30:0] product_x1;
-  logic [13:0][30:0] product_x2;
+  logic [STAGES-1:0] stage_valid;
 
-  assign busy = |remaining;
-  assign lowest = remaining & (~remaining + 14'd1);
-
-  // Products for every power
-  for (genvar k = 0; k < 14; k++) begin : g_power
-    localparam matrix_t X1_MATRIX = power_of_two(X1_FEEDBACK, k + 1);
-    localparam matrix_t X2_MATRIX = power_of_two(X2_FEEDBACK, k + 1);
-    assign product_x1[k] = apply(X1_MATRIX, x1);
-    assign product_x2[k] = apply(X2_MATRIX, x2);
+  always_ff @(posedge clk) begin
+    if (reset || cancel) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], start};
+    end
   end
 
-  // Lowest remaining power
-  always_comb begin
-    next_x1 = '0;
-    next_x2 = '0;
-    for (int k = 0; k < 14; k++) begin
-      if (lowest[k]) begin
-        next_x1 = next_x1 | product_x1[k];
-        next_x2 = next_x2 | product_x2[k];
+  for (genvar k = 0; k < STAGES; k++) begin : g_stage
+    localparam matrix_t X1_MATRIX = power_of_two(X1_FEEDBACK, k + 1);
+    localparam matrix_t X2_MATRIX = power_of_two(X2_FEEDBACK, k + 1);
+
+    logic        load;
+    logic [13:k] steps_in;
+    logic [3:0]  index_in;
+    logic [30:0] x1_in;
+    logic [30:0] x2_in;
+    logic [3:0]  index;
+    logic [30:0] state_x1;
+    logic [30:0] state_x2;
+
+    if (k == 0) begin : g_input
+      assign load = start;
+      assign steps_in = start_steps;
+      assign index_in = start_context;
+      assign x1_in = 31'd1;
+      assign x2_in = start_x2;
+    end else begin : g_chain
+      assign load = stage_valid[k-1];
+      assign steps_in = g_stage[k-1].g_steps.rest;
+      assign index_in = g_stage[k-1].index;
+      assign x1_in = g_stage[k-1].state_x1;
+      assign x2_in = g_stage[k-1].state_x2;
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        index <= index_in;
+        state_x1 <= steps_in[k] ? apply(X1_MATRIX, x1_in) : x1_in;
+        state_x2 <= steps_in[k] ? apply(X2_MATRIX, x2_in) : x2_in;
+      end
+    end
+
+    // Only the bits of J / 2 still to come travel on
+    if (k < STAGES - 1) begin : g_steps
+      logic [13:k+1] rest;
+
+      always_ff @(posedge clk) begin
+        if (load) begin
+          rest <= steps_in[13:k+1];
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset || cancel) begin
-      remaining <= '0;
-      finish <= 1'b0;
-    end else if (start) begin
-      remaining <= start_steps;
-      finish <= 1'b0;
-    end else begin
-      remaining <= remaining & ~lowest;
-      finish <= busy && (remaining == lowest);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      x1 <= 31'd1;
-      x2 <= start_x2;
-      finish_context <= start_context;
-    end else if (busy) begin
-      x1 <= next_x1;
-      x2 <= next_x2;
-    end
-  end
+  assign busy = |stage_valid;
+  assign finish = stage_valid[STAGES-1];
+  assign finish_context = g_stage[STAGES-1].index;
+  assign x1 = g_stage[STAGES-1].state_x1;
+  assign x2 = g_stage[STAGES-1].state_x2;
 
 endmodule

@@ -69,13 +69,42 @@ module prs_resource_state (
   assign finished = drain_done_valid ? 64'd1 << drain_done_resource : '0;
 
   // Repetition count
+  // The complete and final-repetition vectors are registers of their own, as
+  // they feed the S3 blocked decision.
+  logic [63:0] pending_next;
+  logic [63:0] done_next;
+
+  always_comb begin
+    for (int d = 0; d < DESCRIPTORS; d++) begin
+      if (counted[d] && remaining[d] == 5'd0) begin
+        pending_next[d] = 1'b1;
+      end else if (finished[d]) begin
+        pending_next[d] = 1'b0;
+      end else begin
+        pending_next[d] = pending[d];
+      end
+
+      if (finished[d]) begin
+        done_next[d] = 1'b1;
+      end else if (cleared[d]) begin
+        done_next[d] = 1'b0;
+      end else begin
+        done_next[d] = done[d];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset || bist_clear) begin
       accumulated <= '0;
       pending <= '0;
       done <= '0;
+      complete <= '0;
       reference_valid <= '0;
     end else begin
+      pending <= pending_next;
+      done <= done_next;
+      complete <= pending_next | done_next;
       for (int d = 0; d < DESCRIPTORS; d++) begin
         if (cleared[d]) begin
           accumulated[d] <= 1'b0;
@@ -83,18 +112,6 @@ module prs_resource_state (
           accumulated[d] <= s4_hit[d] && !retire_with_s4;
         end else if (s4_hit[d]) begin
           accumulated[d] <= 1'b1;
-        end
-
-        if (counted[d] && remaining[d] == 5'd0) begin
-          pending[d] <= 1'b1;
-        end else if (finished[d]) begin
-          pending[d] <= 1'b0;
-        end
-
-        if (finished[d]) begin
-          done[d] <= 1'b1;
-        end else if (cleared[d]) begin
-          done[d] <= 1'b0;
         end
 
         if (load[d]) begin
@@ -110,19 +127,14 @@ module prs_resource_state (
     for (int d = 0; d < DESCRIPTORS; d++) begin
       if (reset || bist_clear || cleared[d]) begin
         remaining[d] <= '0;
+        final_repetition[d] <= 1'b1;
       end else if (load[d]) begin
         remaining[d] <= reference_load_repetitions;
+        final_repetition[d] <= reference_load_repetitions == 5'd0;
       end else if (counted[d] && remaining[d] != 5'd0) begin
         remaining[d] <= remaining[d] - 5'd1;
+        final_repetition[d] <= remaining[d] == 5'd1;
       end
-    end
-  end
-
-  assign complete = pending | done;
-
-  always_comb begin
-    for (int d = 0; d < DESCRIPTORS; d++) begin
-      final_repetition[d] = remaining[d] == 5'd0;
     end
   end
 

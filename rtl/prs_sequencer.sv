@@ -164,6 +164,7 @@ module prs_sequencer (
   prs_context_prep u_prep (
     .clk                        (clk),
     .reset                      (reset),
+    .test_se                    (test_se),
     .s1_valid                   (s1_valid),
     .s1_frame                   (s1_frame),
     .s1_slot                    (s1_slot),
@@ -176,6 +177,8 @@ module prs_sequencer (
     .bist_running               (bist_running),
     .bist_clear                 (bist_clear),
     .complete                   (unavailable),
+    .done                       (done),
+    .done_clear                 (done_clear),
     .reference_valid            (reference_valid),
     .reference_index            (reference_index),
     .reference_symbol           (reference_symbol),
