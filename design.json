@@ -76,6 +76,7 @@
       "+test=tdd",
       "+test=resets",
       "+test=bist",
+      "+test=bist_fault +fault_macro=g_antenna[2] +fault_bank=g_bank[1] +fault_addr=77 +fault_bit=5",
       "+test=errors",
       "+test=tables"
     ]

@@ -357,8 +357,10 @@ Status bits
      - an RE that matches a context read code 3 from the collision map.
    * - MISS
      - a beat arrived with a tag later than the prepared symbol, or with the
-       prepared tag before preparation had finished. Its REs are passed
-       through unaccumulated.
+       prepared tag before preparation had finished. The prepared symbol is
+       the earliest armed symbol after the last beat, so an armed symbol that
+       never arrives sets MISS. The beat's symbol is passed through
+       unaccumulated.
    * - OVERRUN
      - a PRS RE arrived less than 4/``LANES`` cycles after the previous PRS
        RE. It is passed through, not accumulated, and counted.
@@ -547,8 +549,11 @@ resource's SAT bit. A resource needs ceil((12 x (P_START + N) - k0) / 16)
 blocks from BASE_BLOCK on, and preparation refuses it unless they end at or
 below block 255.
 
-An RE of a matching context is accumulated when its map code is 0 or 1, it is
-not an overrun, its resource is not complete and no self-test runs. Whatever
+Every descriptor that an armed bank's mask selects and whose SYMBOLS holds the
+symbol gets a context for it, complete and done ones included, so their REs
+are still matched, flagged and counted against the limit of twelve. An RE of
+a matching context is accumulated when its map code is 0 or 1, it is not an
+overrun, its resource is neither complete nor done and no self-test runs. Whatever
 the outcome, every beat that matches a context steps that context's sequence
 and phase, so an RE that is lost to overlap, a collision, overrun or
 completion leaves the later REs correct.

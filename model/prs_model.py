@@ -895,6 +895,13 @@ class Engine:
             raise ModelError("traffic for armed banks at an uncertain self-test end")
         testing = state != "idle"
 
+        tag = (frame, slot, symbol)
+        missed = False
+        if tag != self.tag and not testing:
+            missed = self.skipped_target(tag)
+            if missed:
+                self.status |= MISS
+
         count = self.slot_count(frame, slot)
         period = 1024 * self.slots_per_frame
         for bank in self.banks:
@@ -903,12 +910,11 @@ class Engine:
                 if 1 <= distance <= period // 2 - 1:
                     self.disarm(bank)
 
-        tag = (frame, slot, symbol)
         if tag != self.tag:
             self.retire_all(stamp, finished)
             self.tag = tag
             self.seen.add(tag)
-            if not testing:
+            if not testing and not missed:
                 self.prepare(frame, slot, symbol, stamp)
 
         k = 12 * prb + sc
@@ -920,6 +926,30 @@ class Engine:
             if k >= ctx.k_last:
                 self.retire(ctx, stamp, finished)
         return flagged
+
+    def skipped_target(self, tag):
+        """Whether an armed symbol lies after the last beat's tag and before
+        this one. Contexts are prepared ahead for the earliest such symbol, so
+        a beat past it is a miss, and its own symbol is not prepared in time."""
+        period = 1024 * self.slots_per_frame * 14
+        now = self.symbol_time(*tag)
+        last = None if self.tag is None else self.symbol_time(*self.tag)
+        for bank in self.banks:
+            if not bank["armed"]:
+                continue
+            symbols = 0
+            for index in range(64):
+                if bank["mask"] >> index & 1:
+                    symbols |= self.descriptor(index).symbols
+            for symbol in range(14):
+                if not symbols >> symbol & 1:
+                    continue
+                armed = self.symbol_time(bank["frame"], bank["slot"], symbol)
+                before_now = 0 < (now - armed) % period < period // 2
+                after_last = last is None or 0 < (armed - last) % period < period // 2
+                if before_now and after_last:
+                    return True
+        return False
 
     def map_code(self, frame, slot, symbol, prb):
         bank = None
