@@ -1,6 +1,6 @@
 // Context preparation. After each swap, miss or restart we scan word 0 of
-// every eligible descriptor of the armed banks and keep, per bank, the earliest
-// symbol after the current position and the descriptors that carry it. The
+// every descriptor of the armed banks and keep, per bank, the earliest symbol
+// after the current position and the descriptors that carry it. The
 // earlier bank gives the target symbol. Its descriptors are then read again in
 // index order, checked, and turned into shadow contexts: c_init and the phase
 // come from small serial multipliers, and the Gold state from the pipelined
@@ -26,7 +26,6 @@ module prs_context_prep (
   input  logic        bist_clear,
 
   // Resource state
-  input  logic [63:0] complete,
   input  logic [63:0] done,
   input  logic [63:0] done_clear,
   input  logic [63:0] reference_valid,
@@ -479,7 +478,7 @@ module prs_context_prep (
 
   always_ff @(posedge clk) begin
     if (state == PREP_FILL) begin
-      scan_mask <= ~complete & ((|symbol_mask[0] ? bank_mask[0] : '0) | (|symbol_mask[1] ? bank_mask[1] : '0));
+      scan_mask <= (|symbol_mask[0] ? bank_mask[0] : '0) | (|symbol_mask[1] ? bank_mask[1] : '0);
       first_symbol <= {NO_SYMBOL, NO_SYMBOL};
       bank_hits <= '0;
     end else begin
@@ -592,7 +591,6 @@ module prs_context_prep (
   desc_word0_t build_word0;
   desc_word1_t build_word1;
   logic [5:0]  build_index;
-  logic        build_complete;
   logic        build_reference_valid;
   logic [3:0]  build_first_symbol;
   logic [3:0]  build_last_symbol;
@@ -607,7 +605,6 @@ module prs_context_prep (
       build_word0 <= unpack_word0(fetch_word0);
       build_word1 <= unpack_word1(fetch_word1);
       build_index <= fetch_index;
-      build_complete <= complete[fetch_index];
       build_reference_valid <= reference_valid[fetch_index];
       build_first_symbol <= lowest_symbol(fetch_word0[D0_SYMBOLS_LSB +: 14]);
       build_last_symbol <= highest_symbol(fetch_word0[D0_SYMBOLS_LSB +: 14]);
@@ -688,7 +685,6 @@ module prs_context_prep (
   // Decision
   logic [3:0]  offset;
   logic [15:0] elapsed;
-  logic        decide_skip;
 
   assign offset = derive_offset_sum >= {1'b0, derive_comb} ? 4'(derive_offset_sum - {1'b0, derive_comb})
                                                             : derive_offset_sum[3:0];
@@ -696,13 +692,14 @@ module prs_context_prep (
                  : derive_before_reference ? derive_wrapped_difference
                  : derive_symbol_difference;
 
-  assign decide_skip = build_complete || !derive_has_target;
-  assign decide_refuse = build_state == BUILD_DECIDE && !decide_skip
+  // Complete and done resources get contexts as well. Their REs are blocked
+  // at S3 but still match, puncture and take a place among the twelve.
+  assign decide_refuse = build_state == BUILD_DECIDE && derive_has_target
                          && (derive_refuse_count || derive_refuse_offset || derive_refuse_range
                              || derive_refuse_jump);
-  assign decide_limit = build_state == BUILD_DECIDE && !decide_skip && !decide_refuse
+  assign decide_limit = build_state == BUILD_DECIDE && derive_has_target && !decide_refuse
                         && contexts_used == 4'(CONTEXTS);
-  assign decide_allocate = build_state == BUILD_DECIDE && !decide_skip && !decide_refuse && !decide_limit;
+  assign decide_allocate = build_state == BUILD_DECIDE && derive_has_target && !decide_refuse && !decide_limit;
 
   assign reference_load = decide_allocate && !build_reference_valid;
   assign reference_load_index = build_index;

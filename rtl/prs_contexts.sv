@@ -47,7 +47,6 @@ module prs_contexts (
   input  logic [63:0] complete,
   input  logic [63:0] final_repetition,
   output logic [63:0] retire_resources,
-  output logic [63:0] completing,
   output logic        retire_with_s4,
   output logic        retire_busy,
   output logic        any_active,
@@ -344,9 +343,11 @@ module prs_contexts (
 
   // A retire that completes its resource is counted three cycles later, so
   // the next elements of that resource are blocked while the event waits.
-  // Events of this beat and the one before are left out, since the element
-  // that retired the context must pass.
-  assign blocked = complete | ((retire_q2 | retire_q3) & final_repetition);
+  // Last-element events of this beat are left out, since the element that
+  // retired the context must pass. A context that leaves is retired by a
+  // beat of another symbol (retire_q1 here), and that beat is blocked too,
+  // because the resource may already carry a context for the new symbol.
+  assign blocked = complete | ((retire_q1 | retire_q2 | retire_q3) & final_repetition);
 
   // Every context looks up its own resource while the winner is chosen
   always_comb begin
@@ -418,7 +419,6 @@ module prs_contexts (
   end
 
   assign retire_resources = retire_q3;
-  assign completing = (retire_late | retire_q2 | retire_q3) & final_repetition;
   assign retire_with_s4 = s4_end;
   assign retire_busy = |{retire_q1, end_q, retire_q2, retire_q3};
   assign any_active = |active_valid;

@@ -63,7 +63,8 @@ module prs_resource_state (
   logic [63:0] finished;
 
   assign s4_hit = s4_acc_valid ? 64'd1 << s4_acc_resource : '0;
-  assign counted = retire_resources & (accumulated | (retire_with_s4 ? s4_hit : '0));
+  // A complete or done resource keeps its contexts but counts nothing
+  assign counted = retire_resources & ~complete & (accumulated | (retire_with_s4 ? s4_hit : '0));
   assign cleared = done_clear & done;
   assign load = reference_load ? 64'd1 << reference_load_index : '0;
   assign finished = drain_done_valid ? 64'd1 << drain_done_resource : '0;

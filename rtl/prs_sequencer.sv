@@ -91,8 +91,6 @@ module prs_sequencer (
   // Resource state
   logic [63:0] complete;
   logic [63:0] final_repetition;
-  logic [63:0] completing;
-  logic [63:0] unavailable;
   logic [63:0] retire_resources;
   logic        retire_with_s4;
   logic        retire_busy;
@@ -147,7 +145,6 @@ module prs_sequencer (
     .complete          (complete),
     .final_repetition  (final_repetition),
     .retire_resources  (retire_resources),
-    .completing        (completing),
     .retire_with_s4    (retire_with_s4),
     .retire_busy       (retire_busy),
     .any_active        (any_active),
@@ -176,7 +173,6 @@ module prs_sequencer (
     .prep_restart               (prep_restart),
     .bist_running               (bist_running),
     .bist_clear                 (bist_clear),
-    .complete                   (unavailable),
     .done                       (done),
     .done_clear                 (done_clear),
     .reference_valid            (reference_valid),
@@ -253,13 +249,6 @@ module prs_sequencer (
     .drain_done_valid           (drain_done_valid),
     .drain_done_resource        (drain_done_resource)
   );
-
-  // A resource whose last repetition is still being counted is not prepared.
-  // The register costs preparation nothing, since its first read of the
-  // vector comes three cycles after a swap.
-  always_ff @(posedge clk) begin
-    unavailable <= complete | completing;
-  end
 
   // Descriptor port register, preparation first
   always_ff @(posedge clk) begin
