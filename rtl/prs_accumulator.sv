@@ -3,6 +3,8 @@
 // of the street. A claim reaches accumulator a one cycle after accumulator a-1
 // and waits another a cycles, so each antenna reads two cycles after the one
 // west of it and its word joins the street just behind the word that passes.
+// The tags of a word travel with it: the west-most channel takes them from
+// the drain, and every other channel copies those of the word just ahead.
 module prs_accumulator #(
   parameter int ANTENNA = 0
 ) (
@@ -30,11 +32,20 @@ module prs_accumulator #(
   output logic [1:0]          claim_bank_out,
   output logic [7:0]          claim_row_out,
 
-  // Street, west to east
+  // Street, west to east; the west-most channel gets the tags of its word
+  // on the tag inputs, in the cycle the word joins
   input  logic                street_valid_in,
   input  logic [127:0]        street_data_in,
+  input  logic [5:0]          street_resource_in,
+  input  logic [1:0]          street_antenna_in,
+  input  logic [9:0]          street_word_in,
+  input  logic                street_final_in,
   output logic                street_valid_out,
   output logic [127:0]        street_data_out,
+  output logic [5:0]          street_resource_out,
+  output logic [1:0]          street_antenna_out,
+  output logic [9:0]          street_word_out,
+  output logic                street_final_out,
 
   output logic [3:0]          bank_busy,
   output logic                acc_busy,
@@ -46,17 +57,24 @@ module prs_accumulator #(
   output logic [3:0][2:0]     bist_fail_element
 );
 
-  import prs_pkg::*;
-
-  // Claim timeline: entry j holds the claim whose read is ANTENNA + 4 - j
+  // Claim timeline: entry j holds the claim whose read is ANTENNA + 5 - j
   // cycles after the port cycle chosen now. Entry 0 is this channel's stage.
-  localparam int READ_ENTRY = ANTENNA + 3;
-  localparam int ENTRIES = ANTENNA + 7;
+  // The row is needed up to the clearing write, and the bank up to the
+  // street selects.
+  localparam int READ_ENTRY = ANTENNA + 4;
+  localparam int ENTRIES = ANTENNA + 8;
+  localparam int ROW_ENTRIES = READ_ENTRY + 2;
+  localparam int BANK_ENTRIES = ENTRIES - 1;
 
-  bist_bus_t    bist_q;
-  logic         in_valid_q;
+  logic         bist_ce_q;
+  logic         bist_we_q;
+  logic         bist_data_q;
+  logic [7:0]   bist_addr_q;
+  logic [2:0]   bist_element_q;
+  logic         street_hold_q;
+  logic [3:0]   in_valid_q;
+  logic [11:0]  in_slot_q [4];
   logic [31:0]  in_value_q;
-  logic [11:0]  in_slot_q;
   logic [5:0]   in_resource_q;
   logic         in_clk;
   logic         clear_go_q;
@@ -64,41 +82,53 @@ module prs_accumulator #(
   logic [7:0]   clear_last_q;
 
   logic [ENTRIES-1:0]      claim_valid_q;
-  logic [1:0]              claim_bank_q [ENTRIES];
-  logic [7:0]              claim_row_q [ENTRIES];
+  logic [1:0]              claim_bank_q [BANK_ENTRIES];
+  logic [7:0]              claim_row_q [ROW_ENTRIES];
   logic [7:0]              claim_row;
 
   logic [3:0][127:0] bank_rdata;
   logic [3:0]   bank_clear_busy;
   logic         local_valid;
-  logic [127:0] local_data;
+  logic [3:0][3:0] street_pick_q;
+  logic [3:0]   street_pass_q;
+  logic [127:0] street_next;
+  logic [5:0]   local_resource;
+  logic [9:0]   local_word;
+  logic         local_final;
   logic         street_valid_q;
   logic [127:0] street_data_q;
+  logic [5:0]   street_resource_q;
+  logic [1:0]   street_antenna_q;
+  logic [9:0]   street_word_q;
+  logic         street_final_q;
   logic         street_clk;
 
   // Self-test bus, registered once in the channel
+  // The banks register the active bit themselves.
+  always_ff @(posedge clk) begin
+    bist_ce_q <= bist_bus.ce;
+    bist_we_q <= bist_bus.we;
+    bist_data_q <= bist_bus.data;
+    bist_addr_q <= bist_bus.addr;
+    bist_element_q <= bist_bus.element;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      bist_q.active <= 1'b0;
+      street_hold_q <= 1'b0;
     end else begin
-      bist_q.active <= bist_bus.active;
+      street_hold_q <= bist_bus.active;
     end
   end
 
-  always_ff @(posedge clk) begin
-    bist_q.ce <= bist_bus.ce;
-    bist_q.we <= bist_bus.we;
-    bist_q.data <= bist_bus.data;
-    bist_q.addr <= bist_bus.addr;
-    bist_q.element <= bist_bus.element;
-  end
-
   // Input register
+  // Each bank has its own copy of the valid bit and the slot index, which
+  // feed its slot choice and row compares.
   always_ff @(posedge clk) begin
     if (reset) begin
-      in_valid_q <= 1'b0;
+      in_valid_q <= '0;
     end else begin
-      in_valid_q <= acc_valid;
+      in_valid_q <= {4{acc_valid}};
     end
   end
 
@@ -110,8 +140,10 @@ module prs_accumulator #(
   );
 
   always_ff @(posedge in_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      in_slot_q[b] <= acc_slot_index;
+    end
     in_value_q <= acc_value;
-    in_slot_q <= acc_slot_index;
     in_resource_q <= acc_resource;
   end
 
@@ -143,8 +175,10 @@ module prs_accumulator #(
   always_ff @(posedge clk) begin
     claim_bank_q[0] <= claim_bank_in;
     claim_row_q[0] <= claim_row_in;
-    for (int j = 1; j < ENTRIES; j++) begin
+    for (int j = 1; j < BANK_ENTRIES; j++) begin
       claim_bank_q[j] <= claim_bank_q[j-1];
+    end
+    for (int j = 1; j < ROW_ENTRIES; j++) begin
       claim_row_q[j] <= claim_row_q[j-1];
     end
   end
@@ -157,6 +191,8 @@ module prs_accumulator #(
   assign claim_row = claim_valid_q[READ_ENTRY] ? claim_row_q[READ_ENTRY] : claim_row_q[READ_ENTRY+1];
 
   // Bank engines
+  // An accumulation read chosen now has its write chosen four cycles later,
+  // so a claim whose read or clearing write comes then blocks it.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic claim_read;
     logic claim_clear;
@@ -164,20 +200,25 @@ module prs_accumulator #(
 
     assign claim_read = claim_valid_q[READ_ENTRY] & (claim_bank_q[READ_ENTRY] == 2'(b));
     assign claim_clear = claim_valid_q[READ_ENTRY+1] & (claim_bank_q[READ_ENTRY+1] == 2'(b));
-    assign claim_block = (claim_valid_q[READ_ENTRY-3] & (claim_bank_q[READ_ENTRY-3] == 2'(b)))
-                       | (claim_valid_q[READ_ENTRY-2] & (claim_bank_q[READ_ENTRY-2] == 2'(b)));
+    assign claim_block = (claim_valid_q[READ_ENTRY-4] & (claim_bank_q[READ_ENTRY-4] == 2'(b)))
+                       | (claim_valid_q[READ_ENTRY-3] & (claim_bank_q[READ_ENTRY-3] == 2'(b)));
 
     prs_bank_engine u_bank (
       .clk               (clk),
       .reset             (reset),
       .test_se           (test_se),
-      .bist_q            (bist_q),
-      .in_valid          (in_valid_q & (in_slot_q[3:2] == 2'(b))),
-      .in_position       (in_slot_q[1:0]),
-      .in_row            (in_slot_q[11:4]),
+      .bist_active       (bist_bus.active),
+      .bist_ce           (bist_ce_q),
+      .bist_we           (bist_we_q),
+      .bist_data         (bist_data_q),
+      .bist_addr         (bist_addr_q),
+      .bist_element      (bist_element_q),
+      .in_valid          (in_valid_q[b] & (in_slot_q[b][3:2] == 2'(b))),
+      .in_position       (in_slot_q[b][1:0]),
+      .in_row            (in_slot_q[b][11:4]),
       .in_value          (in_value_q),
       .in_resource       (in_resource_q),
-      .in_elsewhere      (in_valid_q & (in_slot_q[3:2] != 2'(b))),
+      .in_elsewhere      (in_valid_q[b] & (in_slot_q[b][3:2] != 2'(b))),
       .claim_read        (claim_read),
       .claim_row         (claim_row),
       .claim_clear       (claim_clear),
@@ -197,9 +238,41 @@ module prs_accumulator #(
   end
 
   // Street stage
-  // The claimed word is in its bank's read register two cycles after the read.
+  // The claimed word is in its bank's read register two cycles after the
+  // read. The word just ahead, antenna ANTENNA - 1 of the same claim, is in
+  // this stage's register in that cycle.
   assign local_valid = claim_valid_q[ENTRIES-1];
-  assign local_data = bank_rdata[claim_bank_q[ENTRIES-1]];
+
+  // Word selects, registered a cycle ahead as one-hot sets, one set for
+  // each quarter of the word
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int b = 0; b < 4; b++) begin
+        street_pick_q[quarter][b] <= claim_valid_q[ENTRIES-2] & (claim_bank_q[ENTRIES-2] == 2'(b));
+      end
+      street_pass_q[quarter] <= ~claim_valid_q[ENTRIES-2];
+    end
+  end
+
+  always_comb begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      street_next[32*quarter +: 32] = {32{street_pass_q[quarter]}} & street_data_in[32*quarter +: 32];
+      for (int b = 0; b < 4; b++) begin
+        street_next[32*quarter +: 32] = street_next[32*quarter +: 32]
+                                      | ({32{street_pick_q[quarter][b]}} & bank_rdata[b][32*quarter +: 32]);
+      end
+    end
+  end
+
+  if (ANTENNA == 0) begin : g_first_tags
+    assign local_resource = street_resource_in;
+    assign local_word = street_word_in;
+    assign local_final = street_final_in;
+  end else begin : g_copied_tags
+    assign local_resource = street_resource_q;
+    assign local_word = street_word_q;
+    assign local_final = street_final_q;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -217,12 +290,28 @@ module prs_accumulator #(
   );
 
   always_ff @(posedge street_clk) begin
-    street_data_q <= local_valid ? local_data : street_data_in;
+    street_data_q <= street_next;
+    if (local_valid) begin
+      street_resource_q <= local_resource;
+      street_antenna_q <= 2'(ANTENNA);
+      street_word_q <= local_word;
+      street_final_q <= local_final;
+    end else begin
+      street_resource_q <= street_resource_in;
+      street_antenna_q <= street_antenna_in;
+      street_word_q <= street_word_in;
+      street_final_q <= street_final_in;
+    end
   end
 
-  assign street_valid_out = street_valid_q;
+  // A self-test stops every word on the street, so est_valid stays low
+  assign street_valid_out = street_valid_q & ~street_hold_q;
   assign street_data_out = street_data_q;
-  assign acc_busy = in_valid_q | |bank_busy;
+  assign street_resource_out = street_resource_q;
+  assign street_antenna_out = street_antenna_q;
+  assign street_word_out = street_word_q;
+  assign street_final_out = street_final_q;
+  assign acc_busy = in_valid_q[0] | |bank_busy;
   assign clear_busy = |bank_clear_busy;
 
 endmodule

@@ -1,20 +1,29 @@
 // Read, add and write loop of one buffer macro. REs wait in two group slots,
-// and each word operation reads one row, adds every waiting RE of that row in
-// the oldest slot and writes the word back three cycles after the read. The
-// drain claims port cycles that are announced four cycles ahead, and a block
-// clear uses cycles in which the bank holds no accumulation.
+// and each word operation takes every waiting RE of one row in the oldest
+// slot, reads the row, adds over two stages and writes the word back four
+// cycles after the read. The next operation is chosen a cycle before it is
+// granted the port, a drain claim is seen five cycles before its port cycle,
+// and a block clear uses cycles in which the bank holds no accumulation.
 //
-// Queue bound: at four lanes a bank gets at most four REs (four word
-// operations of two port cycles) and one drain read and clearing write in
-// every 16 cycles, so at most 10 of 16 port cycles are busy. The two groups
-// that a symbol boundary sends to one bank four cycles apart fill both slots,
-// and the older slot is empty again 16 cycles after its first RE, ahead of
-// the next group for the bank at 20 cycles.
+// Queue bound: at four lanes a bank gets its REs in groups of up to four, one
+// group in 16 cycles within a symbol. The drain claims only an idle bank, so
+// one claim at most falls among the groups of a burst. The worst case is a
+// symbol boundary that sends two groups of four rows to one bank in cycles t
+// to t+7, after a claim in cycle t. The older slot is then empty again from
+// cycle t+18, and the next group for the bank comes at t+20 at the earliest.
 module prs_bank_engine (
   input  logic                clk,
   input  logic                reset,
   input  logic                test_se,
-  input  prs_pkg::bist_bus_t  bist_q,
+
+  // Self-test bus: the active bit comes straight from the bus and is
+  // registered here, the other fields are registered once in the channel
+  input  logic                bist_active,
+  input  logic                bist_ce,
+  input  logic                bist_we,
+  input  logic                bist_data,
+  input  logic [7:0]          bist_addr,
+  input  logic [2:0]          bist_element,
 
   // RE from the accumulator input register
   input  logic                in_valid,
@@ -46,6 +55,16 @@ module prs_bank_engine (
   output logic [2:0]          bist_fail_element
 );
 
+  import prs_pkg::*;
+
+  // Local copies of reset and the self-test active bit
+  // Each bank keeps its own, so that no one register drives the state of all
+  // sixteen banks. The macro multiplexer has a copy of its own as well.
+  logic            reset_q;
+  logic            active_q;
+  logic            macro_active_q;
+  bist_bus_t       bus_q;
+
   // Group slots
   logic [1:0][3:0] pend_q;
   logic [1:0][3:0] issued_q;
@@ -65,16 +84,25 @@ module prs_bank_engine (
   logic            target;
   logic [1:0][3:0] load;
   logic [1:0][3:0] entry_clk;
+  logic [1:0][3:0] in_match;
+  logic [1:0][5:0] same_row_q;
+  logic [1:0][3:0][3:0] same_row;
 
-  // Head word operation
+  // Next word operation
+  logic [1:0][1:0] slot_first;
+  logic [7:0]      slot_row [2];
+  logic [1:0][3:0] slot_mask;
   logic            older_ready;
-  logic            tail_ready;
-  logic            head;
-  logic            head_ready;
-  logic [3:0]      head_pend;
-  logic [1:0]      first;
-  logic [7:0]      op_row;
-  logic [3:0]      op_mask;
+  logic            next_ready;
+  logic            next_slot;
+  logic [3:0]      next_mask;
+  logic [7:0]      next_row;
+  logic            advance;
+  logic            take;
+  logic            candidate_valid_q;
+  logic            candidate_slot_q;
+  logic [3:0]      candidate_mask_q;
+  logic [7:0]      candidate_row_q;
   logic            hazard;
   logic            acc_work;
 
@@ -82,7 +110,7 @@ module prs_bank_engine (
   logic            sel_write;
   logic            sel_claim_read;
   logic            sel_claim_clear;
-  logic            sel_acc;
+  logic            grant;
   logic            sel_clear;
   logic            port_ce_q;
   logic            port_we_q;
@@ -91,8 +119,6 @@ module prs_bank_engine (
   logic            wdata_clk;
 
   // Pipeline behind the port
-  // The add stage keeps a copy of its slot number for each position, so that
-  // no one register drives all 128 selects in front of the adders.
   logic            port_acc_q;
   logic            port_slot_q;
   logic [3:0]      port_mask_q;
@@ -101,16 +127,22 @@ module prs_bank_engine (
   logic [3:0]      read_mask_q;
   logic [7:0]      read_row_q;
   logic            add_valid_q;
-  logic [3:0]      add_slot_q;
+  logic            add_slot_q;
   logic [3:0]      add_mask_q;
   logic [7:0]      add_row_q;
+  logic            merge_valid_q;
+  logic            merge_slot_q;
+  logic [7:0]      merge_row_q;
 
-  // Add stage
-  logic [127:0]    sum;
+  // Add and merge stages
+  // The increment is picked by one-hot selects, one set for each half of a
+  // position, so that the adders start after a single AND-OR gate.
+  logic [1:0][1:0][3:0] pick_q;
+  logic [16:0]     total [4][2];
+  logic [16:0]     total_q [4][2];
+  logic            total_clk;
+  logic [127:0]    merged;
   logic [3:0]      saturated;
-  logic            saturated_any_q;
-  logic [2:0]      saturated_q;
-  logic            saturated_slot_q;
   logic [5:0]      saturated_resource;
 
   logic            clear_active_q;
@@ -119,15 +151,30 @@ module prs_bank_engine (
   logic            sat_valid_q;
   logic [5:0]      sat_resource_q;
 
-  function automatic logic [16:0] add_saturate(input logic [15:0] word, input logic [15:0] increment);
-    logic [15:0] total;
-    logic        overflow;
-    total = word + increment;
-    overflow = (word[15] == increment[15]) && (total[15] != word[15]);
-    if (!overflow) begin
-      return {1'b0, total};
+  always_ff @(posedge clk) begin
+    reset_q <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active_q <= 1'b0;
+      macro_active_q <= 1'b0;
+    end else begin
+      active_q <= bist_active;
+      macro_active_q <= bist_active;
     end
-    return {1'b1, word[15] ? 16'h8000 : 16'h7fff};
+  end
+
+  assign bus_q.active = active_q;
+  assign bus_q.ce = bist_ce;
+  assign bus_q.we = bist_we;
+  assign bus_q.data = bist_data;
+  assign bus_q.addr = bist_addr;
+  assign bus_q.element = bist_element;
+
+  // Index of the pair of positions low < high
+  function automatic int pair(input int low, input int high);
+    return low * (7 - low) / 2 + high - low - 1;
   endfunction
 
   // Slot for an incoming RE
@@ -138,7 +185,7 @@ module prs_bank_engine (
   assign other_free = ~|pend_q[other] & ~|issued_q[other];
   assign fits_tail = (~sealed_q[tail_q] | tail_empty) & ~pend_q[tail_q][in_position];
   assign queue_full = ~fits_tail & ~other_free;
-  assign enqueue = in_valid & ~bist_q.active & ~queue_full;
+  assign enqueue = in_valid & ~active_q & ~queue_full;
   assign target = fits_tail ? tail_q : other;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -168,67 +215,135 @@ module prs_bank_engine (
     end
   end
 
-  // Oldest ready word
-  assign older_ready = |pend_q[other];
-  assign tail_ready = |pend_q[tail_q] & sealed_q[tail_q];
-  assign head = older_ready ? other : tail_q;
-  assign head_ready = older_ready | tail_ready;
-  assign head_pend = pend_q[head];
-
+  // Equal rows within a slot
+  // Each pair of positions keeps whether their rows are equal, found when
+  // the later of the two loads. The choice of the next operation then needs
+  // no row compare.
   always_comb begin
-    if (head_pend[0]) begin
-      first = 2'd0;
-    end else if (head_pend[1]) begin
-      first = 2'd1;
-    end else if (head_pend[2]) begin
-      first = 2'd2;
-    end else begin
-      first = 2'd3;
+    for (int s = 0; s < 2; s++) begin
+      for (int q = 0; q < 4; q++) begin
+        in_match[s][q] = (in_row == row_q[s][q]);
+      end
     end
   end
 
-  assign op_row = row_q[head][first];
-
-  for (genvar p = 0; p < 4; p++) begin : g_mask
-    assign op_mask[p] = head_pend[p] & (row_q[head][p] == op_row);
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int low = 0; low < 3; low++) begin
+        for (int high = low + 1; high < 4; high++) begin
+          if (load[s][low]) begin
+            same_row_q[s][pair(low, high)] <= in_match[s][high];
+          end else if (load[s][high]) begin
+            same_row_q[s][pair(low, high)] <= in_match[s][low];
+          end
+        end
+      end
+    end
   end
 
-  // A read waits while an earlier operation on the same row has not written
-  assign hazard = (port_acc_q & (port_addr_q == op_row)) | (read_acc_q & (read_row_q == op_row));
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int first = 0; first < 4; first++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (first == p) begin
+            same_row[s][first][p] = 1'b1;
+          end else if (first < p) begin
+            same_row[s][first][p] = same_row_q[s][pair(first, p)];
+          end else begin
+            same_row[s][first][p] = same_row_q[s][pair(p, first)];
+          end
+        end
+      end
+    end
+  end
+
+  // Next operation of each slot
+  // The row of the first waiting RE, and every waiting RE of that row
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      if (pend_q[s][0]) begin
+        slot_first[s] = 2'd0;
+      end else if (pend_q[s][1]) begin
+        slot_first[s] = 2'd1;
+      end else if (pend_q[s][2]) begin
+        slot_first[s] = 2'd2;
+      end else begin
+        slot_first[s] = 2'd3;
+      end
+      slot_row[s] = row_q[s][slot_first[s]];
+      for (int p = 0; p < 4; p++) begin
+        slot_mask[s][p] = pend_q[s][p] & same_row[s][slot_first[s]][p];
+      end
+    end
+  end
+
+  // Oldest ready slot
+  assign older_ready = |pend_q[other];
+  assign next_ready = older_ready | (|pend_q[tail_q] & sealed_q[tail_q]);
+  assign next_slot = older_ready ? other : tail_q;
+  assign next_mask = slot_mask[next_slot];
+  assign next_row = slot_row[next_slot];
+
+  // Candidate operation
+  // The candidate register is refilled when it is empty or granted now. It
+  // loads in every such cycle, so that the long path from the slot state
+  // meets only a multiplexer.
+  assign advance = ~candidate_valid_q | grant;
+  assign take = next_ready & advance;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || active_q) begin
+      candidate_valid_q <= 1'b0;
+    end else if (advance) begin
+      candidate_valid_q <= next_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      candidate_slot_q <= next_slot;
+      candidate_mask_q <= next_mask;
+      candidate_row_q <= next_row;
+    end
+  end
+
+  // A read waits while an earlier operation on the same row has not written.
+  // The operation in its merge stage writes in the next cycle, and its write
+  // select keeps the read off the port now.
+  assign hazard = (port_acc_q & (port_addr_q == candidate_row_q))
+                | (read_acc_q & (read_row_q == candidate_row_q))
+                | (add_valid_q & (add_row_q == candidate_row_q));
   assign acc_work = |pend_q | |issued_q;
 
   // Port choice for the next cycle
-  // The write three cycles after a read cannot move, so an accumulation read
+  // The write four cycles after a read cannot move, so an accumulation read
   // is held back where its write would meet a claimed read or clear.
-  assign sel_write = add_valid_q;
+  assign sel_write = merge_valid_q;
   assign sel_claim_read = ~sel_write & claim_read;
   assign sel_claim_clear = ~sel_write & ~claim_read & claim_clear;
-  assign sel_acc = ~sel_write & ~claim_read & ~claim_clear & ~claim_block & head_ready & ~hazard
-                 & ~bist_q.active;
-  assign sel_clear = ~sel_write & ~claim_read & ~claim_clear & ~acc_work & clear_active_q
-                   & ~bist_q.active;
+  assign grant = candidate_valid_q & ~sel_write & ~claim_read & ~claim_clear & ~claim_block & ~hazard
+               & ~active_q;
+  assign sel_clear = ~sel_write & ~claim_read & ~claim_clear & ~acc_work & clear_active_q & ~active_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       port_ce_q <= 1'b0;
       port_we_q <= 1'b0;
     end else begin
-      port_ce_q <= sel_write | sel_claim_read | sel_claim_clear | sel_acc | sel_clear;
+      port_ce_q <= sel_write | sel_claim_read | sel_claim_clear | grant | sel_clear;
       port_we_q <= sel_write | sel_claim_clear | sel_clear;
     end
   end
 
-  // The address loads in every cycle, idle ones included, so that no clock
-  // gate enable lies at the end of the head selection path.
   always_ff @(posedge clk) begin
     if (sel_write) begin
-      port_addr_q <= add_row_q;
+      port_addr_q <= merge_row_q;
     end else if (sel_claim_read || sel_claim_clear) begin
       port_addr_q <= claim_row;
     end else if (sel_clear) begin
       port_addr_q <= clear_row_q;
     end else begin
-      port_addr_q <= op_row;
+      port_addr_q <= candidate_row_q;
     end
   end
 
@@ -241,18 +356,18 @@ module prs_bank_engine (
   );
 
   always_ff @(posedge wdata_clk) begin
-    port_wdata_q <= sel_write ? sum : '0;
+    port_wdata_q <= sel_write ? merged : '0;
   end
 
   sram_256x128 u_ram (
     .clk         (clk),
-    .reset       (reset),
+    .reset       (reset_q),
     .test_se     (test_se),
-    .bist_active (bist_q.active),
-    .bist_ce     (bist_q.ce),
-    .bist_we     (bist_q.we),
-    .bist_addr   (bist_q.addr),
-    .bist_data   (bist_q.data),
+    .bist_active (macro_active_q),
+    .bist_ce     (bist_ce),
+    .bist_we     (bist_we),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
     .ce          (port_ce_q),
     .we          (port_we_q),
     .addr        (port_addr_q),
@@ -262,81 +377,114 @@ module prs_bank_engine (
 
   // Operation tags behind the port
   always_ff @(posedge clk) begin
-    if (reset || bist_q.active) begin
+    if (reset_q || active_q) begin
       port_acc_q <= 1'b0;
       read_acc_q <= 1'b0;
       add_valid_q <= 1'b0;
+      merge_valid_q <= 1'b0;
     end else begin
-      port_acc_q <= sel_acc;
+      port_acc_q <= grant;
       read_acc_q <= port_acc_q;
       add_valid_q <= read_acc_q;
+      merge_valid_q <= add_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_slot_q <= head;
-    port_mask_q <= op_mask;
+    port_slot_q <= candidate_slot_q;
+    port_mask_q <= candidate_mask_q;
     read_slot_q <= port_slot_q;
     read_mask_q <= port_mask_q;
     read_row_q <= port_addr_q;
-    add_slot_q <= {4{read_slot_q}};
+    add_slot_q <= read_slot_q;
     add_mask_q <= read_mask_q;
     add_row_q <= read_row_q;
+    merge_slot_q <= add_slot_q;
+    merge_row_q <= add_row_q;
+    for (int h = 0; h < 2; h++) begin
+      for (int s = 0; s < 2; s++) begin
+        pick_q[h][s] <= read_mask_q & {4{read_slot_q == 1'(s)}};
+      end
+    end
   end
 
-  // Saturating add, I and Q apart
+  // Add stage
+  // Sign-extended sums, so that the merge stage sees an overflow as bits 16
+  // and 15 differing. A position outside the operation adds zero.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      logic [31:0] word;
-      logic [31:0] increment;
-      logic [16:0] in_phase;
-      logic [16:0] quadrature;
-      word = rdata_q[32*p +: 32];
-      increment = value_q[add_slot_q[p]][p];
-      in_phase = add_saturate(word[31:16], increment[31:16]);
-      quadrature = add_saturate(word[15:0], increment[15:0]);
-      if (add_mask_q[p]) begin
-        sum[32*p +: 32] = {in_phase[15:0], quadrature[15:0]};
-      end else begin
-        sum[32*p +: 32] = word;
+      for (int h = 0; h < 2; h++) begin
+        logic [15:0] word;
+        logic [15:0] increment;
+        word = rdata_q[32*p + 16*h +: 16];
+        increment = ({16{pick_q[h][0][p]}} & value_q[0][p][16*h +: 16])
+                  | ({16{pick_q[h][1][p]}} & value_q[1][p][16*h +: 16]);
+        total[p][h] = {word[15], word} + {increment[15], increment};
       end
-      saturated[p] = add_mask_q[p] & (in_phase[16] | quadrature[16]);
     end
   end
 
-  // Saturation pulse, a cycle after the add to keep the resource select off
-  // the adder path. The slot entries still hold their resources then.
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (add_valid_q),
+    .test_enable (test_se),
+    .gclk        (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total_q <= total;
+  end
+
+  // Merge stage: saturate I and Q apart
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      saturated[p] = 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        logic [16:0] sum;
+        sum = total_q[p][h];
+        if (sum[16] != sum[15]) begin
+          merged[32*p + 16*h +: 16] = {sum[16], {15{~sum[16]}}};
+          saturated[p] = 1'b1;
+        end else begin
+          merged[32*p + 16*h +: 16] = sum[15:0];
+        end
+      end
+    end
+  end
+
+  // Saturation pulse
+  // The slot entries still hold their resources in the merge stage.
+  always_comb begin
+    if (saturated[0]) begin
+      saturated_resource = resource_q[merge_slot_q][0];
+    end else if (saturated[1]) begin
+      saturated_resource = resource_q[merge_slot_q][1];
+    end else if (saturated[2]) begin
+      saturated_resource = resource_q[merge_slot_q][2];
+    end else begin
+      saturated_resource = resource_q[merge_slot_q][3];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      saturated_any_q <= 1'b0;
+    if (reset_q) begin
       sat_valid_q <= 1'b0;
     end else begin
-      saturated_any_q <= add_valid_q & |saturated;
-      sat_valid_q <= saturated_any_q;
+      sat_valid_q <= merge_valid_q & |saturated;
     end
   end
 
   always_ff @(posedge clk) begin
-    saturated_q <= saturated[2:0];
-    saturated_slot_q <= add_slot_q[0];
     sat_resource_q <= saturated_resource;
   end
 
-  always_comb begin
-    if (saturated_q[0]) begin
-      saturated_resource = resource_q[saturated_slot_q][0];
-    end else if (saturated_q[1]) begin
-      saturated_resource = resource_q[saturated_slot_q][1];
-    end else if (saturated_q[2]) begin
-      saturated_resource = resource_q[saturated_slot_q][2];
-    end else begin
-      saturated_resource = resource_q[saturated_slot_q][3];
-    end
-  end
-
   // Slot state
+  // An RE leaves pend_q when its operation becomes the candidate and stays
+  // in issued_q until its add stage. The slot can take a new RE at the end
+  // of the merge stage at the earliest, after the saturation select has read
+  // the resource.
   always_ff @(posedge clk) begin
-    if (reset || bist_q.active) begin
+    if (reset_q || active_q) begin
       pend_q <= '0;
       issued_q <= '0;
       sealed_q <= '0;
@@ -347,13 +495,13 @@ module prs_bank_engine (
         for (int p = 0; p < 4; p++) begin
           if (load[s][p]) begin
             pend_q[s][p] <= 1'b1;
-          end else if (sel_acc && head == 1'(s) && op_mask[p]) begin
+          end else if (take && next_slot == 1'(s) && next_mask[p]) begin
             pend_q[s][p] <= 1'b0;
           end
 
-          if (sel_acc && head == 1'(s) && op_mask[p]) begin
+          if (take && next_slot == 1'(s) && next_mask[p]) begin
             issued_q[s][p] <= 1'b1;
-          end else if (add_valid_q && add_slot_q[p] == 1'(s) && add_mask_q[p]) begin
+          end else if (add_valid_q && add_slot_q == 1'(s) && add_mask_q[p]) begin
             issued_q[s][p] <= 1'b0;
           end
         end
@@ -379,7 +527,7 @@ module prs_bank_engine (
 
   // Block clear, one row per idle cycle
   always_ff @(posedge clk) begin
-    if (reset || bist_q.active) begin
+    if (reset_q || active_q) begin
       clear_active_q <= 1'b0;
     end else if (clear_go) begin
       clear_active_q <= (clear_first <= clear_last);
@@ -398,16 +546,16 @@ module prs_bank_engine (
 
   // Accumulation present, for the drain and buffer_busy
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_q) begin
       busy_q <= 1'b0;
     end else begin
-      busy_q <= (in_valid & ~bist_q.active) | acc_work;
+      busy_q <= (in_valid & ~active_q) | acc_work;
     end
   end
 
   prs_bist_compare u_compare (
     .clk          (clk),
-    .bus_q        (bist_q),
+    .bus_q        (bus_q),
     .rdata_q      (rdata_q),
     .fail         (bist_fail),
     .fail_addr    (bist_fail_addr),

@@ -1,8 +1,8 @@
 // Drain of one completed resource, with the est_* output registers. Word w is
 // claimed in all four antennas at once, at most every fourth cycle, and only
-// while none of the four banks it lies in holds accumulation. Antenna a of a
-// word claimed in cycle X is in the east-most street register in cycle
-// X + SHIFT + a, so the words leave in order with no buffer at the edge.
+// while none of the four banks it lies in holds accumulation. Each word takes
+// its tags along the street, so the output registers are fed from the
+// east-most street stage alone and can sit at the pins.
 module prs_drain (
   input  logic                clk,
   input  logic                reset,
@@ -25,9 +25,18 @@ module prs_drain (
   output logic [1:0]          claim_bank,
   output logic [7:0]          claim_row,
 
+  // Tags of antenna 0's word, in the cycle it joins the street
+  output logic [5:0]          head_resource,
+  output logic [9:0]          head_word,
+  output logic                head_final,
+
   // Street from the east-most channel
   input  logic                street_valid,
   input  logic [127:0]        street_data,
+  input  logic [5:0]          street_resource,
+  input  logic [1:0]          street_antenna,
+  input  logic [9:0]          street_word,
+  input  logic                street_final,
 
   // Estimate drain
   output logic                est_valid,
@@ -43,7 +52,10 @@ module prs_drain (
   // that those REs are in a bank queue, where the busy check sees them.
   localparam int SETTLE = 16;
 
-  localparam int SHIFT = 12;
+  // A claim made in cycle X has antenna 0's word join the street in cycle
+  // X + HEAD + 1 and antenna 3's word in the output registers in X + FLIGHT + 1.
+  localparam int HEAD = 8;
+  localparam int FLIGHT = 16;
 
   logic         bist_active_q;
   logic         take;
@@ -62,12 +74,8 @@ module prs_drain (
   logic [7:0]   claim_row_q;
   logic         take_q;
   logic         done_q;
-  logic [SHIFT-1:0] tag_q;
-  logic         spread_q;
-  logic [1:0]   spread_antenna_q;
-  logic         out_valid;
-  logic [1:0]   out_antenna;
-  logic [9:0]   out_word_q;
+  logic [FLIGHT-1:0] flight_q;
+  logic [9:0]   head_word_q;
   logic         est_valid_q;
   logic [127:0] est_data_q;
   logic [5:0]   est_resource_q;
@@ -149,29 +157,17 @@ module prs_drain (
   // Words on their way east
   always_ff @(posedge clk) begin
     if (reset || bist_active_q) begin
-      tag_q <= '0;
-      spread_q <= 1'b0;
-      spread_antenna_q <= '0;
+      flight_q <= '0;
     end else begin
-      tag_q <= {tag_q[SHIFT-2:0], claim};
-      if (tag_q[SHIFT-1]) begin
-        spread_q <= 1'b1;
-        spread_antenna_q <= 2'd1;
-      end else if (spread_q) begin
-        spread_q <= (spread_antenna_q != 2'd3);
-        spread_antenna_q <= spread_antenna_q + 2'd1;
-      end
+      flight_q <= {flight_q[FLIGHT-2:0], claim};
     end
   end
 
-  assign out_valid = tag_q[SHIFT-1] | spread_q;
-  assign out_antenna = tag_q[SHIFT-1] ? 2'd0 : spread_antenna_q;
-
   always_ff @(posedge clk) begin
     if (take) begin
-      out_word_q <= '0;
-    end else if (out_valid && out_antenna == 2'd3) begin
-      out_word_q <= out_word_q + 10'd1;
+      head_word_q <= '0;
+    end else if (flight_q[HEAD]) begin
+      head_word_q <= head_word_q + 10'd1;
     end
   end
 
@@ -184,7 +180,7 @@ module prs_drain (
     end else begin
       take_q <= take;
       done_q <= running_q & ~done_q & ~bist_active_q & (settle_q == '0) & (remaining_q == '0)
-              & ~|tag_q & ~spread_q;
+              & ~|flight_q;
     end
   end
 
@@ -194,15 +190,9 @@ module prs_drain (
       est_valid_q <= 1'b0;
       est_last_q <= 1'b0;
     end else begin
-      est_valid_q <= out_valid & ~bist_active_q;
-      est_last_q <= out_valid & (out_antenna == 2'd3) & (out_word_q == last_word_q);
+      est_valid_q <= street_valid;
+      est_last_q <= street_valid & street_final & (street_antenna == 2'd3);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    est_resource_q <= resource_q;
-    est_antenna_q <= out_antenna;
-    est_word_q <= out_word_q;
   end
 
   clock_gate u_est_gate (
@@ -214,6 +204,9 @@ module prs_drain (
 
   always_ff @(posedge est_clk) begin
     est_data_q <= street_data;
+    est_resource_q <= street_resource;
+    est_antenna_q <= street_antenna;
+    est_word_q <= street_word;
   end
 
   assign drain_take = take_q;
@@ -223,6 +216,9 @@ module prs_drain (
   assign claim_valid = claim_valid_q;
   assign claim_bank = claim_bank_q;
   assign claim_row = claim_row_q;
+  assign head_resource = resource_q;
+  assign head_word = head_word_q;
+  assign head_final = (head_word_q == last_word_q);
   assign est_valid = est_valid_q;
   assign est_data = est_data_q;
   assign est_resource = est_resource_q;
