@@ -1,5 +1,5 @@
-// Classifier, stages S2 to S4. S2 finds the armed map bank of the beat and
-// reads its collision-map word unless the word held in the table port's read
+// Classifier, stages S2 to S4. S2 reads the beat's collision-map word from
+// the armed bank that S1 found, unless the word held in the table port's read
 // register is still good. S4 takes the 2-bit code, decides puncture and
 // accumulation for the winning context, and raises the status events.
 module prs_classifier #(
@@ -17,11 +17,10 @@ module prs_classifier #(
   input  logic [3:0]          s1_symbol,
   input  logic [11:0]         s1_prb,
   input  logic [3:0]          s1_sc,
-
-  // Configuration and banks
-  input  logic [11:0]         cfg_bwp_start,
-  input  logic [1:0]          bank_armed,
-  input  logic [1:0][17:0]    bank_tag,
+  input  logic [1:0]          s1_map_hit,
+  input  logic [6:0]          s1_map_address,
+  input  logic [4:0]          s1_map_bit,
+  input  logic                s1_new_slot,
 
   // Map table port
   output logic [1:0]          map_rd_en,
@@ -66,53 +65,21 @@ module prs_classifier #(
   output logic                ev_overrun
 );
 
-  localparam int MAP_PRBS = 288;
+  // S2: map read
+  // S1 brings the word address and the armed bank, so only the compare with
+  // the held word sits between the S1 registers and the macro's address pins.
+  logic        new_slot;
+  logic [1:0]  held_valid;
+  logic [1:0][6:0] held_address;
 
-  // S2: map bank and word of the S1 beat
-  logic [17:0] beat_tag;
-  logic [1:0]  bank_hit;
-  logic [12:0] prb_offset;
-  logic        in_map;
-  logic [3:0]  word_index;
-  logic [4:0]  bit_index;
-
-  assign beat_tag = {s1_frame, s1_slot};
-  assign bank_hit[0] = bank_armed[0] && bank_tag[0] == beat_tag;
-  assign bank_hit[1] = bank_armed[1] && bank_tag[1] == beat_tag && !bank_hit[0];
-
-  assign prb_offset = {1'b0, s1_prb} - {1'b0, cfg_bwp_start};
-  assign in_map = !prb_offset[12] && prb_offset[11:0] < 12'(MAP_PRBS) && s1_symbol < 4'd14;
-  assign word_index = prb_offset[8:5];
-  assign bit_index = prb_offset[4:0];
-
-  assign map_rd_addr = {s1_symbol, 3'd0} + {3'd0, s1_symbol} + {3'd0, word_index};
-
-  // Held map words
-  // We compare symbol and word index rather than the summed address, to keep
-  // the adder out of the read-enable path into the macro.
-  logic [17:0]      last_tag;
-  logic             new_slot;
-  logic [1:0]       held_valid;
-  logic [1:0][3:0]  held_symbol;
-  logic [1:0][3:0]  held_word;
-  logic [1:0][6:0]  held_address;
-
-  assign new_slot = s1_valid && beat_tag != last_tag;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      last_tag <= '0;
-    end else if (s1_valid) begin
-      last_tag <= beat_tag;
-    end
-  end
+  assign new_slot = s1_valid && s1_new_slot;
+  assign map_rd_addr = s1_map_address;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic held_match;
 
-    assign held_match = held_valid[bank] && !new_slot
-                        && held_symbol[bank] == s1_symbol && held_word[bank] == word_index;
-    assign map_rd_en[bank] = s1_valid && in_map && bank_hit[bank] && !held_match && !bist_running;
+    assign held_match = held_valid[bank] && !new_slot && held_address[bank] == s1_map_address;
+    assign map_rd_en[bank] = s1_valid && s1_map_hit[bank] && !held_match && !bist_running;
 
     // A commit never meets a read of the same bank, since the table port
     // gives the classifier priority.
@@ -128,9 +95,7 @@ module prs_classifier #(
 
     always_ff @(posedge clk) begin
       if (map_rd_en[bank]) begin
-        held_symbol[bank] <= s1_symbol;
-        held_word[bank] <= word_index;
-        held_address[bank] <= map_rd_addr;
+        held_address[bank] <= s1_map_address;
       end
     end
   end
@@ -162,9 +127,9 @@ module prs_classifier #(
     s2_symbol <= s1_symbol;
     s2_prb <= s1_prb;
     s2_sc <= s1_sc;
-    s2_map_valid <= in_map && (bank_hit != 2'b00);
-    s2_map_bank <= bank_hit[1];
-    s2_bit_index <= bit_index;
+    s2_map_valid <= s1_map_hit != 2'b00;
+    s2_map_bank <= s1_map_hit[1];
+    s2_bit_index <= s1_map_bit;
   end
 
   // S3 registers, beside the map word in the table port

@@ -81,6 +81,10 @@ module prs_datapath #(
 );
 
   logic [127:0] s1_data;
+  logic [1:0]   s1_map_hit;
+  logic [6:0]   s1_map_address;
+  logic [4:0]   s1_map_bit;
+  logic         s1_new_slot;
 
   logic         s4_valid;
   logic [127:0] s4_data;
@@ -96,22 +100,29 @@ module prs_datapath #(
   logic [2:0]   s4_scale;
 
   prs_input_stage u_input_stage (
-    .clk        (clk),
-    .reset      (reset),
-    .fft_valid  (fft_valid),
-    .fft_data   (fft_data),
-    .fft_frame  (fft_frame),
-    .fft_slot   (fft_slot),
-    .fft_symbol (fft_symbol),
-    .fft_prb    (fft_prb),
-    .fft_sc     (fft_sc),
-    .s1_valid   (s1_valid),
-    .s1_data    (s1_data),
-    .s1_frame   (s1_frame),
-    .s1_slot    (s1_slot),
-    .s1_symbol  (s1_symbol),
-    .s1_prb     (s1_prb),
-    .s1_sc      (s1_sc)
+    .clk            (clk),
+    .reset          (reset),
+    .fft_valid      (fft_valid),
+    .fft_data       (fft_data),
+    .fft_frame      (fft_frame),
+    .fft_slot       (fft_slot),
+    .fft_symbol     (fft_symbol),
+    .fft_prb        (fft_prb),
+    .fft_sc         (fft_sc),
+    .cfg_bwp_start  (cfg_bwp_start),
+    .bank_armed     (bank_armed),
+    .bank_tag       (bank_tag),
+    .s1_valid       (s1_valid),
+    .s1_data        (s1_data),
+    .s1_frame       (s1_frame),
+    .s1_slot        (s1_slot),
+    .s1_symbol      (s1_symbol),
+    .s1_prb         (s1_prb),
+    .s1_sc          (s1_sc),
+    .s1_map_hit     (s1_map_hit),
+    .s1_map_address (s1_map_address),
+    .s1_map_bit     (s1_map_bit),
+    .s1_new_slot    (s1_new_slot)
   );
 
   prs_classifier #(
@@ -127,9 +138,10 @@ module prs_datapath #(
     .s1_symbol       (s1_symbol),
     .s1_prb          (s1_prb),
     .s1_sc           (s1_sc),
-    .cfg_bwp_start   (cfg_bwp_start),
-    .bank_armed      (bank_armed),
-    .bank_tag        (bank_tag),
+    .s1_map_hit      (s1_map_hit),
+    .s1_map_address  (s1_map_address),
+    .s1_map_bit      (s1_map_bit),
+    .s1_new_slot     (s1_new_slot),
     .map_rd_en       (map_rd_en),
     .map_rd_addr     (map_rd_addr),
     .map_rdata       (map_rdata),

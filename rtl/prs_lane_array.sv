@@ -73,18 +73,30 @@ module prs_lane_array #(
     assign pipe_enable = s4_acc_valid || second;
   end
 
-  // Sine and cosine, one cycle behind the lane inputs
+  // Sine and cosine, two cycles behind the lane inputs
+  logic        lookup_enable;
   logic [14:0] sin_magnitude;
   logic [14:0] cos_magnitude;
   logic        sin_negative;
   logic        cos_negative;
   logic        quadrant_clk;
+  logic        lookup_clk;
   logic [1:0]  quadrant;
+  logic [1:0]  lookup_quadrant;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_enable <= 1'b0;
+    end else begin
+      lookup_enable <= pipe_enable;
+    end
+  end
 
   prs_sincos u_sincos (
     .clk           (clk),
     .test_se       (test_se),
-    .enable        (pipe_enable),
+    .index_enable  (pipe_enable),
+    .lookup_enable (lookup_enable),
     .phase_index   (s4_phase_index),
     .sin_negative  (sin_negative),
     .cos_negative  (cos_negative),
@@ -104,6 +116,17 @@ module prs_lane_array #(
     quadrant <= {s4_qpsk[1], s4_qpsk[1] ^ s4_qpsk[0]};
   end
 
+  clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_enable),
+    .test_enable (test_se),
+    .gclk        (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_quadrant <= quadrant;
+  end
+
   // Lanes
   logic [LANES-1:0][ANTENNAS_PER_LANE-1:0] lane_out_valid;
   logic [LANES-1:0][ANTENNAS_PER_LANE-1:0] lane_out_saturated;
@@ -119,7 +142,7 @@ module prs_lane_array #(
       .in_valid             (lane_valid[lane]),
       .in_sample            (lane_sample[lane]),
       .in_scale             (s4_scale),
-      .lookup_quadrant      (quadrant),
+      .lookup_quadrant      (lookup_quadrant),
       .lookup_sin_negative  (sin_negative),
       .lookup_cos_negative  (cos_negative),
       .lookup_sin_magnitude (sin_magnitude),
@@ -136,7 +159,7 @@ module prs_lane_array #(
     logic [5:0]  resource;
   } tag_t;
 
-  localparam int LANE_STAGES = 5;
+  localparam int LANE_STAGES = 6;
 
   tag_t [LANE_STAGES:0]   tag;
   logic [LANE_STAGES-1:0] tag_valid;
