@@ -371,7 +371,7 @@ class Builder:
         symbol = self.value(step, "symbol", names)
         prb = self.value(step, "prb", names)
         count = self.value(step, "count", names)
-        spacing = self.value(step, "spacing", names, 1)
+        spacing = self.value(step, "spacing", names, 4 // self.engine.lanes)
         if "seed" in step:
             seed = self.value(step, "seed", names)
         else:

@@ -2,7 +2,7 @@
 // demodulator. Every beat passes east in eight cycles; PRS REs are descrambled,
 // rotated and accumulated in the SRAM buffer, and completed resources drain east.
 module rebec_prs #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // Clocks and core reset
   input  logic         core_clk,

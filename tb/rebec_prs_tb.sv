@@ -713,6 +713,7 @@ module rebec_prs_tb;
         beat.measure_last = count == 272 && beat.last;
         push_beat(beat);
         if (spacing > 1) push_idle(spacing - 1);
+        else if (min_spacing > 1) push_idle(min_spacing - 1);
       end
     end
   endtask
@@ -929,6 +930,7 @@ module rebec_prs_tb;
                                        : PUNCTURE_ANY;
         push_beat(beat);
         if (spacing > 1) push_idle(spacing - 1);
+        else if (min_spacing > 1) push_idle(min_spacing - 1);
       end
     end
   endtask
@@ -2054,10 +2056,12 @@ module rebec_prs_tb;
     join
     wait_core(8);
 
+    // PRS beats come no closer than the lanes take them
+    read_lanes();
+    min_spacing = 4 / lanes;
+
     case (test_name)
       "workload": begin
-        read_lanes();
-        min_spacing = 4 / lanes;
         play_case("workload");
         fft_flush();
         if (symbol_cycles == 0) fail("workload has no 272-PRB symbol");
