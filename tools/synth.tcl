@@ -40,7 +40,14 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits 4
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Port budgets count from the mean clock arrival once the tree is built, so
+# the estimate must not charge the tree's latency to port paths. With it, the
+# output paths looked out of reach and the whole clock was relaxed.
+set_layout_estimate -figures {latency 0}
+
+# The stages guide the equivalence check and leave the netlist as it is.
+file delete -force $out_dir/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # Results
 report_results > $out_dir/results.rpt

@@ -32,7 +32,13 @@ ORFS_RESULTS = $(ORFS_DIR)/results/asap7/$(DESIGN)/base
 ORFS_LOGS = $(ORFS_DIR)/logs/asap7/$(DESIGN)/base
 ORFS_REPORTS = $(ORFS_DIR)/reports/asap7/$(DESIGN)/base
 
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Repair effort and the price of area against period. The block has room
+# (regions under 55% at placement), so repair may spend area on slack.
+PNR_EFFORT ?= high
+PNR_AREA_PER_PERIOD ?= 20
+
+ORFS_MAKE = env PNR_EFFORT=$(PNR_EFFORT) PNR_AREA_PER_PERIOD=$(PNR_AREA_PER_PERIOD) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	FLOORPLAN_SETTINGS=$(abspath $(FLOORPLAN_SETTINGS)) \
 	WORK_HOME=$(abspath $(ORFS_DIR)) \
@@ -56,3 +62,44 @@ define run_layout_place
 	  $(PNR_EXE) -exit flow/write_def.tcl > $(ORFS_LOGS)/3_6_write_def.log 2>&1
 endef
 
+# Equivalence check
+# laypnr writes the placed netlist and its copy for the check, gatesyn writes
+# the RTL reference, and eqcheck compares them with the synthesis stages as
+# hints. Targets of the tool's own name stand for the neutral ones.
+EQ_EXE ?= /usr/local/bin/eqcheck
+EQ_BUDGET_S ?= 1800
+
+define write_equivalence_netlist
+	mkdir -p $(EQ_DIR)/in
+	env NETLIST_DB=$(abspath $(ORFS_RESULTS))/3_place.odb \
+	    NETLIST_OUT=$(abspath $(ORFS_RESULTS))/3_place.v \
+	    NETLIST_COPY=$(abspath $(EQ_NETLIST)) \
+	    NETLIST_REMOVED_PORTS="$(EQ_REMOVED_OUTPUTS)" \
+	    NETLIST_SCAN_SOURCE='$(EQ_SCAN_SOURCE)' \
+	  $(PNR_EXE) -exit flow/write_netlist.tcl > $(EQ_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(EQ_DIR)/write_netlist.log; exit 1; }
+	@grep 'netlist copy:' $(EQ_DIR)/write_netlist.log
+endef
+
+define write_equivalence_reference
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH_EXE) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) \
+	    $(addprefix --blackbox ,$(MACRO_CELLS)) $(addprefix --remove-port ,$(EQ_REMOVED_OUTPUTS)) \
+	    --threads $(THREADS) --findings $(EQ_DIR)/in/reference.findings \
+	    -o $(EQ_REFERENCE) $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+	  || { tail -n 20 $(EQ_DIR)/reference.log; exit 1; }
+endef
+
+# $(1) is the netlist copy's name under $(EQ_DIR)/in, $(2) equal or different.
+define run_equivalence
+	env EQ_EXE=$(EQ_EXE) EQ_DIR=$(EQ_DIR) EQ_TOP=$(DESIGN) \
+	    EQ_LIBERTY="$(abspath $(SYNTH_LIBS) $(MACRO_LIBS))" \
+	    EQ_CLOCKS="$(EQ_CLOCKS)" EQ_HELD="$(EQ_HELD_INPUTS)" \
+	    EQ_STAGES=$(abspath $(SYNTH_DIR))/stages \
+	    EQ_BUDGET_S=$(EQ_BUDGET_S) EQ_THREADS=$(THREADS) \
+	  bash tools/eqcheck.sh $(1) $(2)
+endef
+
+.PHONY: eqcheck eqcheck-bad
+eqcheck: equivalence
+eqcheck-bad: equivalence-bad
