@@ -1,7 +1,7 @@
 // S1: the FFT port registers, placed at the west pins. Beside the beat, S1
-// also registers where the beat falls in the collision map (word address, bit
-// pair, armed bank and a new slot), worked out from the ports in the cycle
-// before, so that S2 can issue the map read early in its cycle.
+// also registers the PRB offset in the collision map, the armed bank and a new
+// slot, worked out from the ports in the cycle before, so that S2 can issue
+// the map read early in its cycle.
 module prs_input_stage (
   input  logic              clk,
   input  logic              reset,
@@ -55,12 +55,10 @@ module prs_input_stage (
   // Map position
   logic [17:0] port_tag;
   logic [12:0] prb_offset;
-  logic        in_map;
   logic [1:0]  bank_hit;
 
   assign port_tag = {fft_frame, fft_slot};
   assign prb_offset = {1'b0, fft_prb} - {1'b0, cfg_bwp_start};
-  assign in_map = !prb_offset[12] && prb_offset[11:0] < 12'(MAP_PRBS) && fft_symbol < 4'd14;
 
   assign bank_hit[0] = bank_armed[0] && bank_tag[0] == port_tag;
   assign bank_hit[1] = bank_armed[1] && bank_tag[1] == port_tag && !bank_hit[0];
@@ -82,11 +80,23 @@ module prs_input_stage (
   end
 
   // Map registers
+  // Only the offset and the bank compares are done ahead of S1, because the
+  // port budget leaves too little of the cycle for the range check and the
+  // word address as well. Those follow the registers and are ready early in
+  // S2, which is where the map read needs them.
+  logic [12:0] prb_offset_q;
+  logic [1:0]  bank_hit_q;
+  logic        s1_in_map;
+
   always_ff @(posedge clk) begin
-    s1_map_hit <= in_map ? bank_hit : 2'b00;
-    s1_map_address <= {fft_symbol, 3'd0} + {3'd0, fft_symbol} + {3'd0, prb_offset[8:5]};
-    s1_map_bit <= prb_offset[4:0];
+    prb_offset_q <= prb_offset;
+    bank_hit_q <= bank_hit;
     s1_new_slot <= port_tag != previous_tag;
   end
+
+  assign s1_in_map = !prb_offset_q[12] && prb_offset_q[11:0] < 12'(MAP_PRBS) && s1_symbol < 4'd14;
+  assign s1_map_hit = s1_in_map ? bank_hit_q : 2'b00;
+  assign s1_map_address = {s1_symbol, 3'd0} + {3'd0, s1_symbol} + {3'd0, prb_offset_q[8:5]};
+  assign s1_map_bit = prb_offset_q[4:0];
 
 endmodule

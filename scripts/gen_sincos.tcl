@@ -27,14 +27,26 @@ module prs_sincos (
   output logic [14:0] cos_magnitude
 );
 
-  // T[i] = round(32767 sin(2 pi (i + 0.5) / 4096))
-  function automatic logic [14:0] quarter_wave(input logic [9:0] index);
-    case (index)}
-for {set i 0} {$i < 1024} {incr i} {
+  // T[i] = round(32767 sin(2 pi (i + 0.5) / 4096)), entry i at bits 15i + 14 to 15i.
+  // A constant vector read by an indexed part-select gives a balanced
+  // multiplexer tree, where a 1024-way case statement gave a chain.}
+set entries {}
+for {set i 1023} {$i >= 0} {incr i -1} {
   set value [expr {round(32767.0 * sin(2.0 * $pi * ($i + 0.5) / 4096.0))}]
-  puts $out "      10'd$i: return 15'd$value;"
+  lappend entries "15'd$value"
 }
-puts $out {    endcase
+set lines {}
+for {set i 0} {$i < 1024} {incr i 8} {
+  lappend lines "    [join [lrange $entries $i [expr {$i + 7}]] {, }]"
+}
+set open_brace "\{"
+set close_brace "\}"
+puts $out "  localparam logic \[1024*15-1:0\] QUARTER_WAVE = $open_brace"
+puts $out [join $lines ",\n"]
+puts $out "  $close_brace;"
+puts $out {
+  function automatic logic [14:0] quarter_wave(input logic [9:0] index);
+    return QUARTER_WAVE[15 * index +: 15];
   endfunction
 
   // Quadrant folding
