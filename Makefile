@@ -2,6 +2,7 @@
 
 DESIGN := rebec_prs
 THREADS ?= 8
+.DEFAULT_GOAL := all
 BUILD_DIR ?= build/flow
 
 DESIGN_JSON ?= design.json
@@ -55,7 +56,8 @@ define stage_end
 	@echo "$(1) $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/.$(1)_start) )) s at $(THREADS) threads" >> $(BUILD_DIR)/stage_times.txt
 endef
 
-.PHONY: all flow synth floorplan place floorplan-sizes check-floorplan check-floorplan-bad clean FORCE
+.PHONY: all flow synth floorplan place floorplan-sizes check-floorplan check-floorplan-bad \
+	early equivalence equivalence-bad clean FORCE
 
 all: flow
 flow: place
@@ -75,7 +77,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth
 
 # Floorplan, scan swap, pins and power grid
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILE) flow/config.mk $(FLOORPLAN_SETTINGS) \
-	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk
 
 $(STAMP_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_HOME))
@@ -86,7 +88,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	$(call stage_end,floorplan)
 
 # Placement with setup repair
-PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/place_repair.tcl flow/write_def.tcl
+PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/place_repair.tcl flow/write_def.tcl \
+	tools/tools.mk
 
 $(STAMP_DIR)/place: $(ORFS_RESULTS)/2_floorplan.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_HOME))
@@ -103,7 +106,7 @@ floorplan-sizes: $(SYNTH_DIR)/$(DESIGN).v
 	  openroad -no_splash -no_init -exit scripts/size_floorplan.tcl
 
 # Floorplan and scan targets of the placed design
-CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CONFIG=flow/config.mk \
+CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CONFIG=flow/config.mk CHECK_PENDING=signoff/pending \
 	FP_SYNTH_CELL_AREA=$(FP_SYNTH_CELL_AREA) FP_UTILIZATION=$(FP_UTILIZATION) \
 	FP_REGION_DENSITY=$(FP_REGION_DENSITY) FP_HALO=$(FP_HALO) FP_WEST_WIDTH=$(FP_WEST_WIDTH)
 
@@ -120,6 +123,46 @@ check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	else \
 	  echo "check-floorplan-bad: the check failed on the turned buffer, as it must"; \
 	fi
+
+# Early sign-off of the placed design
+early: $(ORFS_RESULTS)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $<
+
+# Equivalence of the placed netlist with the RTL
+# The check runs on a copy of the placed netlist without the scan outputs,
+# with test_se and test_mode held low as in normal operation.
+EQ_DIR ?= build/eq
+EQ_NETLIST := $(EQ_DIR)/in/netlist.v
+EQ_REFERENCE := $(EQ_DIR)/in/reference.v
+EQ_CLOCKS := core_clk fab_clk
+EQ_HELD_INPUTS := test_se=0 test_mode=0
+EQ_REMOVED_OUTPUTS := test_so
+EQ_SCAN_SOURCE := test_si[0]
+
+$(EQ_NETLIST): $(ORFS_RESULTS)/3_place.def flow/write_netlist.tcl
+	$(write_equivalence_netlist)
+
+$(EQ_REFERENCE): $(STAMP_DIR)/synth
+	$(write_equivalence_reference)
+
+equivalence: $(EQ_NETLIST) $(EQ_REFERENCE)
+	$(call run_equivalence,netlist,equal)
+
+# The same check on a copy whose buffer at pt_valid is turned into an
+# inverter, which must be found different.
+equivalence-bad: $(EQ_NETLIST) $(EQ_REFERENCE)
+	awk 'NR > 1 { \
+	       if ($$0 ~ /^ +\.Y\(pt_valid\)\);$$/ && match(previous, /^ BUFx[0-9a-z]+_ASAP7_75t_/)) { \
+	         vt = substr(previous, RLENGTH + 1); sub(/ .*/, "", vt); \
+	         sub(/^ BUFx[0-9a-z]+_ASAP7_75t_[A-Z]+ /, " INVx2_ASAP7_75t_" vt " ", previous); changed++ \
+	       } \
+	       print previous \
+	     } \
+	     { previous = $$0 } \
+	     END { print previous; if (changed != 1) { print "no buffer drives pt_valid" > "/dev/stderr"; exit 1 } }' \
+	  $(EQ_NETLIST) > $(EQ_DIR)/in/inverted_port.v
+	diff $(EQ_NETLIST) $(EQ_DIR)/in/inverted_port.v || true
+	$(call run_equivalence,inverted_port,different)
 
 clean:
 	rm -rf $(BUILD_DIR)

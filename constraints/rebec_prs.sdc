@@ -105,9 +105,27 @@ set_output_delay {*}$fabric_arrival -min 0 $ahb_outputs
 # test_se reaches the scan flops and clock gates of both domains, so it is
 # timed against both clocks. The scan chain ports are constrained apart, once
 # the chains are stitched.
-set_input_delay {*}$core_arrival -max [prs_budget 276 3000] [get_ports {test_mode test_se}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {test_mode test_se}]
-set_input_delay {*}$fabric_arrival -max [prs_budget 276 3000] -add_delay [get_ports test_se]
+set_input_delay {*}$core_arrival -max [prs_budget 276 3000] [get_ports test_mode]
+set_input_delay {*}$core_arrival -min 0 [get_ports test_mode]
+
+# test_se switches only in shift, where it arrives 3000 ps into the 10000 ps
+# scan period and has 7000 ps to reach the scan flops and clock gates. The
+# flow runs at the functional periods, so there we give it a max input delay
+# of one period less those 7000 ps, which leaves it the same time inside the
+# block as in shift. The 276 ps func budget would instead hold the whole scan
+# enable tree to a speed it never needs. The min delays and the hold checks
+# are the same in every mode.
+if {$prs_mode eq "flow"} {
+  set scan_enable_room [expr {10000.0 - 3000}]
+  set scan_enable_core [expr {689.6 - $scan_enable_room}]
+  set scan_enable_fabric [expr {2500.0 - $scan_enable_room}]
+} else {
+  set scan_enable_core [prs_budget 276 3000]
+  set scan_enable_fabric [prs_budget 276 3000]
+}
+set_input_delay {*}$core_arrival -max $scan_enable_core [get_ports test_se]
+set_input_delay {*}$core_arrival -min 0 [get_ports test_se]
+set_input_delay {*}$fabric_arrival -max $scan_enable_fabric -add_delay [get_ports test_se]
 set_input_delay {*}$fabric_arrival -min 0 -add_delay [get_ports test_se]
 
 set bist_outputs [get_ports {test_bist_done test_bist_fail}]

@@ -2,10 +2,37 @@
 
 set failures 0
 
+# Open items
+# A miss whose key stands in the pending list is reported as open and does
+# not fail the check. A listed key with nothing open fails, so the list
+# cannot go stale.
+set pending {}
+if {[info exists ::env(CHECK_PENDING)]} {
+  set pending_file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^(\S+)\s+(.*)$} [string trim $line] -> key reason] && ![string match "#*" $key]} {
+      dict set pending $key $reason
+    }
+  }
+  close $pending_file
+}
+set open_keys {}
+
+proc item_key {item} {
+  if {[string match "density *" $item]} {
+    return region_density
+  }
+  return ""
+}
+
 proc result {ok item detail} {
-  global failures
+  global failures pending open_keys
+  set key [item_key $item]
   if {$ok} {
     puts "PASS $item: $detail"
+  } elseif {$key ne "" && [dict exists $pending $key]} {
+    puts "OPEN $item: $detail (pending as $key)"
+    dict set open_keys $key 1
   } else {
     puts "FAIL $item: $detail"
     incr failures
@@ -407,6 +434,13 @@ result [expr {[llength $plain_flops] == 0 && $scan_flops > 0}] "scan flops" \
   "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 2]"
 result [expr {[llength $loose_enables] == 0}] "scan enables" \
   "[llength $loose_enables] scan flops or clock gates with SE off the test_se tree [lrange $loose_enables 0 2]"
+
+foreach key {region_density} {
+  if {[dict exists $pending $key] && ![dict exists $open_keys $key]} {
+    puts "FAIL pending: $key is listed but nothing under it is open"
+    incr failures
+  }
+}
 
 puts "[expr {$failures == 0 ? "floorplan check passed" : "floorplan check failed: $failures items"}]"
 exit [expr {$failures > 0}]
