@@ -110,15 +110,14 @@ set_input_delay {*}$core_arrival -min 0 [get_ports test_mode]
 
 # test_se switches only in shift, where it arrives 3000 ps into the 10000 ps
 # scan period and has 7000 ps to reach the scan flops and clock gates. The
-# flow runs at the functional periods, so there we give it a max input delay
-# of one period less those 7000 ps, which leaves it the same time inside the
-# block as in shift. The 276 ps func budget would instead hold the whole scan
-# enable tree to a speed it never needs. The min delays and the hold checks
-# are the same in every mode.
+# flow runs at the functional periods, so there it gets a max input delay of
+# 0 and the whole period, still less than it has in shift. The 276 ps func
+# budget would hold the whole scan enable tree to a speed it never needs, and
+# a delay below zero would be taken as a min above the max and swapped with
+# it. The min delays and the hold checks are the same in every mode.
 if {$prs_mode eq "flow"} {
-  set scan_enable_room [expr {10000.0 - 3000}]
-  set scan_enable_core [expr {689.6 - $scan_enable_room}]
-  set scan_enable_fabric [expr {2500.0 - $scan_enable_room}]
+  set scan_enable_core 0
+  set scan_enable_fabric 0
 } else {
   set scan_enable_core [prs_budget 276 3000]
   set scan_enable_fabric [prs_budget 276 3000]
