@@ -176,14 +176,15 @@ and ``ahb_hready`` are high. IDLE and BUSY transfers get a zero-wait OKAY.
 Only word transfers are served: ``ahb_hsize`` other than 2 or
 ``ahb_haddr[1:0]`` other than 0 gets an ERROR response without reaching the
 core. Every other transfer crosses to the core, so its data phase is extended
-with ``ahb_hreadyout`` low until the core answers, typically 6 to 9 fabric
+with ``ahb_hreadyout`` low until the core answers, typically 5 to 9 fabric
 cycles for a register and longer for a table word whose macro is busy. An
 ERROR response takes the usual two cycles, the first with ``ahb_hreadyout``
 low. Write data is taken in the first cycle of the data phase.
 
 ``irq`` is high while any enabled sticky status bit is set, or while DONE
 interrupts are enabled and any done bit is set (see IRQ_ENABLE). It follows the
-core state within four fabric cycles.
+core state within four fabric cycles, and it is low from the first
+``fab_clk`` edge with ``ahb_hresetn`` low until the reset ends.
 
 Test (south)
 ------------

@@ -1,0 +1,211 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and worked only from the requirements and the plan. Each finding below was
+shown with a concrete failing case. A second review of the plan later added
+the cases R1 to R6. The fixes are in the specification (``doc/plan.rst`` and
+``doc/interface.rst``). The last column names the testbench run (``+test=``)
+or flow run that covers the finding; the runs are listed in
+``doc/plan.rst`` under Verification.
+
+Severity is serious where a finding loses data, hangs a port or misses a
+target, and minor otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A fabric reset through a two-flop synchroniser left the slave showing
+       ``hreadyout`` high for two cycles while still in reset. A write in
+       the first cycle after reset was lost with OKAY and a read returned 0.
+     - serious
+     - The AHB reset ``ahb_hresetn`` is synchronous to ``fab_clk``, so the
+       slave leaves reset on the same edge as the fabric.
+     - ``resets``: a write and a read in the first cycle after
+       ``ahb_hresetn`` rises, each checked.
+   * - L2, O3
+     - A descriptor write waited for the table port while the fabric reset
+       pulsed. The next transfer raised the request again and took the old
+       acknowledge, so a status read returned stale data with OKAY, or an
+       arming write was lost.
+     - serious
+     - The acknowledge synchroniser is not reset. After its reset the fabric
+       side waits four cycles and then for the acknowledge low. The core
+       copies address, data and direction when it takes a request.
+     - ``resets``: AHB reset while a table write is held off by
+       preparation, then an access in the first cycle after.
+   * - L3
+     - A two-cycle core reset was missed by the fabric side and the request
+       still high was ignored, so ``hreadyout`` stayed low for ever. A read
+       could complete OKAY with cleared data, and a table word could commit
+       with a cleared low half.
+     - serious
+     - The core answers every request during its reset, and one still high
+       after it, with ERROR. Acknowledge, response and read data are not
+       reset. Holding registers carry the word address and a valid bit.
+     - ``resets``: short core reset during an open read, an open write and
+       between the halves of a table write; an FFT beat in the first cycle
+       after a core reset.
+   * - L4
+     - Self-test started in mid-symbol stopped the FFT input and both
+       outputs for about 3,600 cycles, so the demodulator lost beats with no
+       marker, and the masks stayed armed over zeroed tables.
+     - serious
+     - The start is accepted only with nothing armed or pending. During the
+       test the pass-through forwards every beat with ``pt_puncture`` low.
+       The end of the test clears banks, counts, done bits and the drain
+       queue.
+     - ``bist``: test from a register with traffic running, checked beat for
+       beat; refused start; fault placed in one macro model.
+   * - L5, O1, O2
+     - With TDD the engine prepared the next symbol of the slot, so symbol 0
+       after every uplink gap was lost and flagged as a miss. The phase
+       index counted delivered symbols and lagged across gaps, which lost 5
+       to 11 dB of coherent gain.
+     - serious
+     - Contexts are prepared for the next armed symbol in time order, from
+       slot-tagged masks and maps. The symbol time n comes from the frame,
+       slot and symbol tags.
+     - ``tdd``: DDDSU with a resource at symbol 0 after the gap, and
+       repetitions across a frame boundary with a frequency offset.
+   * - B1
+     - A stage budget of 560 ps missed by about 35 ps once scan-flop
+       clock-to-output, setup and clock OCV were counted.
+     - serious
+     - The stage budget is about 520 ps and the RTL is pipelined to about
+       505 ps.
+     - Placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty, in ``runs/``.
+   * - B2
+     - Nothing was held back for the kit update, so every endpoint with less
+       than about 10 ps of slack would fail after it.
+     - serious
+     - The frozen design closes with about 15 ps of setup slack at SS.
+     - The kit-update run on the first routed database (after the first
+       full pass).
+   * - B3
+     - The west region had to hold about 51,000 cells in 63 um of rows, 69%
+       at the start and up to 90% after scan and repair.
+     - serious
+     - Each region is sized from its own cell area to at most 55% of its
+       rows at placement.
+     - Per-region density from the floorplan check, in ``runs/``.
+   * - B4
+     - The pin channel was too narrow for the accumulator's flops and
+       adders, about 74% before growth.
+     - serious
+     - Channels are sized by the same 55% rule.
+     - Per-region density and channel congestion, in ``runs/``.
+   * - O4
+     - Twelve TRPs at comb 12 fit the buffer but only eight contexts were
+       planned.
+     - minor
+     - Twelve contexts, with scan and jumps overlapped.
+     - ``errors``: twelve resources in one symbol at comb 12.
+   * - O5
+     - One holding register served reads and writes, so a read between the
+       halves of a write corrupted the committed word.
+     - minor
+     - Separate read and write holding registers.
+     - ``tables``: a table read between the halves of a table write.
+   * - O6
+     - A read, modify and write of a mask by firmware re-armed a resource
+       that the engine had disarmed.
+     - minor
+     - The engine owns a done bit per descriptor and never writes the masks.
+     - ``errors``: a resource completing while firmware rewrites the masks.
+   * - L6
+     - A resource with base block 60 ran past the end of the buffer into
+       another resource's slots.
+     - minor
+     - Preparation refuses a resource whose block range does not fit.
+     - ``errors``: an allocation at the top of the buffer, refused.
+   * - L7
+     - A 9-bit PRB tag and 13 jump steps could not reach PRB indices above
+       511.
+     - minor
+     - 12-bit PRB tags and 15 jump steps.
+     - ``errors``: a resource at CRB 2400 checked against the model.
+   * - L8
+     - After a core reset the held map word matched the restarted address
+       and was never read again, so the first collisions used code 0.
+     - minor
+     - The held word has a valid bit cleared by reset, self-test, a new slot
+       and a write to the word.
+     - ``resets``: collision codes on the first symbol after a core reset.
+   * - L9
+     - The self-test pins were constrained in shift mode only.
+     - minor
+     - ``test_bist_en`` is synchronised as an asynchronous input, and done
+       and fail have a 345 ps output budget in ``func`` and ``bist``.
+     - ``signoff run --early`` in every mode (CI).
+   * - B5
+     - 80,000 could be read as layout instances.
+     - minor
+     - Size is compared with synthesised cells, and the instance count is
+       reported beside it.
+     - README size row.
+   * - B6
+     - The self-test broadcast to the farthest macros came to about 658 ps.
+     - minor
+     - Self-test signals are registered again in each pin channel.
+     - Placed timing of the self-test paths.
+   * - B7
+     - The flat flow was expected to take over two hours.
+     - minor
+     - None; the flow is split only if CI misses its time.
+     - CI time in ``runs/``.
+   * - B8
+     - ``core_rst_n`` was placed on two edges.
+     - minor
+     - ``core_clk`` and ``core_rst_n`` on the west edge, ``fab_clk`` and
+       ``ahb_hresetn`` on the south edge.
+     - Pin-side check in CI.
+   * - R1
+     - Two descriptors on the same comb and offset: while the lower index
+       took the shared REs, the other context's LFSRs did not step, so its
+       later REs were descrambled with the wrong bits. REs dropped by a
+       collision had the same effect.
+     - serious
+     - Every context steps on every beat that matches its range and comb,
+       whatever happens to the RE.
+     - ``collisions``: descriptors 0 and 1 on comb 4, with drops inside.
+   * - R2
+     - After an AHB reset a new access could take the acknowledge of the
+       access cut short by the reset.
+     - serious
+     - The core finishes an abandoned access silently, and the fabric side
+       waits four cycles and then for the acknowledge low.
+     - ``resets``: AHB reset while a table write is held off.
+   * - R3
+     - Done was visible before the drain ended, so firmware could reuse a
+       resource whose slots still held sums.
+     - serious
+     - Accumulation stops at an internal complete bit, and DONE is set after
+       the last clearing write.
+     - ``errors``: DONE polled during a drain, never set before ``est_last``.
+   * - R4
+     - Preparation could start on a half-written 64-bit mask.
+     - serious
+     - Each bank has an ARMED bit written last. Preparation ignores a bank
+       that is not armed.
+     - ``errors``: half-written mask never used before ARMED.
+   * - R5
+     - Self-test started by firmware during a drain overwrote the sums being
+       sent.
+     - serious
+     - The command is refused while any accumulation, drain, queued drain or
+       block clear is pending, and arming is refused during the test.
+     - ``bist``: start refused while a drain is pending, arming refused.
+   * - R6
+     - An old mask armed again when the frame number wrapped.
+     - serious
+     - Hardware disarms a bank when the first beat of a later slot arrives.
+     - ``tdd``: a bank left armed for a passed slot, frame number wrapped.

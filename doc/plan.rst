@@ -1,0 +1,630 @@
+Rebec-PRS plan
+==============
+
+Rebec-PRS is the positioning reference signal (PRS) processing-window engine
+of the modem. It sits inline between the FFT front end and the demodulator.
+Every beat from the FFT carries one subcarrier (resource element, RE) of the
+active bandwidth part for all four receive antennas, and the engine forwards
+every beat east to the demodulator in exactly eight core cycles, marking data
+REs that PRS has punctured. In parallel it picks out the PRS REs, descrambles
+them with the resource's Gold sequence, rotates them by a per-RE phase ramp
+and adds them into an SRAM accumulation buffer over up to 32 repetitions. A
+completed resource drains east to the time-of-arrival engine, one 128-bit word
+(four REs of one antenna) per cycle. Firmware programs the engine over
+AHB-Lite on the fabric clock.
+
+This document is the specification of the block's inside, with its floorplan
+and clocking. What is seen at the ports and registers is in
+``doc/interface.rst``, which this document does not repeat. The block is
+closed on ASAP7 as one flat level named ``rebec_prs``.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   fft_* -> S1 -> S2 -> S3 -> S4 -> S5 -> S6 -> S7 -> S8 -> pt_*
+                  |      |      |
+           contexts   map word  lanes -> accumulators (4 x 4 banks) -> drain -> est_*
+
+The west region holds the input registers, the classifier, the twelve
+contexts with their preparation, the lanes, the register file and the
+self-test controller. Each antenna has one accumulator in the pin channel
+between its two macro columns. The pass-through and the drain output cross
+the macro field in the central street.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_core_reset``
+     - ``prs_core_reset``
+     - Core reset synchroniser and distribution register, test bypass.
+   * - ``u_datapath``
+     - ``prs_datapath``
+     - Input stage S1, classifier S2 to S4, pass-through S5 to S8, lanes
+       with the sine and cosine table.
+   * - ``u_sequencer``
+     - ``prs_sequencer``
+     - Active and shadow context sets, context preparation, Gold jump,
+       per-resource state and drain queue.
+   * - ``u_buffer``
+     - ``prs_buffer``
+     - Four accumulators of four bank engines over sixteen
+       ``fakeram_256x128``, drain and block clear.
+   * - ``u_control``
+     - ``prs_control``
+     - AHB-Lite slave, crossing, register file, table ports of the three
+       ``fakeram7_128x64``, self-test controller.
+
+SRAMs, clock gates and synchronisers stand behind the wrappers
+``sram_256x128``, ``sram_128x64``, ``clock_gate`` and ``sync_cell``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 689.6 ps
+     - Everything but the AHB side of the crossing: datapath, contexts,
+       buffer, register file, tables and self-test.
+   * - ``fab_clk``
+     - 2.5 ns
+     - The AHB slave, its half of the crossing and the ``irq`` register.
+
+The clocks are asynchronous. The only signals between them are the access
+request, the acknowledge and the interrupt, each through a ``sync_cell``, and
+the address, data, direction, response and read data, which are held stable
+until the synchronised request or acknowledge selects them. In ``shift`` both
+clocks run at 100 MHz on their own ports.
+
+All flops reset synchronously, because the ASAP7 scan flops have no
+asynchronous reset. The core reset ``core_rst_n`` is asynchronous at the pin.
+It passes the two stages of ``u_core_reset.u_sync`` and one distribution
+register, so the core enters reset on the third ``core_clk`` edge after the
+pin falls and leaves it on the third edge after the pin rises. The input
+registers then take FFT beats from the fourth edge. A pulse shorter than two
+core cycles may be missed. With ``test_mode`` high a multiplexer after the
+distribution register lets the pin drive the reset directly.
+
+``ahb_hresetn`` is synchronous to ``fab_clk`` and goes straight to the AHB
+slave's flops, so the slave leaves reset on the same edge as the fabric.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``ahb_hresetn`` low the slave is idle, ``ahb_hreadyout`` is high and the
+request is low. The core does not see the reset. If it had already taken the
+request, it finishes the access (a write is done) and raises no acknowledge,
+because the request fell first. It then takes the next request. After the
+reset the fabric side counts four ``fab_clk`` cycles, which covers an
+acknowledge that was raised just before the request fell and is still in the
+synchroniser, and then waits for the synchronised acknowledge to be low. A
+transfer that arrives meanwhile waits with ``ahb_hreadyout`` low. The
+address, data and direction registers and the acknowledge synchroniser are not
+reset, so a late acknowledge can never be taken for a new access.
+
+With ``core_rst_n`` low the core returns every register to its reset value
+and clears the pipelines, contexts, resource state, drain and holding
+registers, but the SRAM contents stay. ``pt_valid`` and ``est_valid`` are
+low. The crossing's acknowledge, response and read-data registers have no
+reset and keep working, so a request that arrives during the reset is answered
+at once with ERROR, and a request that was open when the reset came is
+answered with ERROR after it. A typical register access takes five fabric
+cycles of data phase.
+
+Pipeline
+--------
+
+Every beat passes exactly eight register stages from the FFT port to the
+pass-through port. A beat sampled at edge t is driven on ``pt_*`` from edge
+t+7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Stage
+     - Place
+     - Work
+   * - S1
+     - west edge
+     - Input registers, with the map word address and the in-map flag
+       computed from the ports.
+   * - S2
+     - west region
+     - Context match in the twelve active contexts, every matching context
+       steps; map bank hit; the map address goes to the macro, whose input
+       latch is this stage.
+   * - S3
+     - west region
+     - Map word registered with no logic before it; winning context
+       selected (``s3_*``).
+   * - S4
+     - west region
+     - Code of the RE, priority resolution, ``pt_puncture``, accumulate
+       decision, events. PRS REs leave for the lanes here.
+   * - S5 to S7
+     - street
+     - Plain register stages, spread along the street.
+   * - S8
+     - east edge
+     - Output registers.
+
+The map macro's clock-to-output is about 218 ps at SS (240 ps with the 10%
+derate of its typical-only view), so nothing is placed between its output and
+the S3 register. Because of this read the pass-through cannot be shortened,
+and the classifier gets only S2 and S4 for its logic.
+
+Collision map
+~~~~~~~~~~~~~
+
+The map bank that a beat uses is the armed bank whose slot tag equals the
+beat's frame and slot, bank 0 if both do. Each bank keeps the address it last
+read and a valid bit, and the classifier reads the macro only when a beat's
+word address differs from it or the bit is clear. A word covers 32 PRBs of one
+symbol, so at one beat per cycle the classifier reads once every 384 cycles
+and leaves the port free for firmware in the others. The valid bit is cleared
+by reset, by the self-test and its end, by a beat of a new slot, and by a
+firmware commit to that word. Symbols 14 and 15 have no map and give code 0.
+
+Priority
+~~~~~~~~
+
+At S4 an RE with a matching context takes its 2-bit code. Code 1 sets
+``pt_puncture`` whatever else happens to the RE, code 2 or 3 drops it, and
+code 3 also sets MAP_RESERVED. The RE is accumulated when its code is 0 or 1,
+its resource is neither complete nor done (``s3_blocked``), no self-test
+runs, and it is no overrun. At ``LANES`` = 2 an RE is an overrun when the
+previous cycle accumulated one. An RE that matches nothing passes untouched.
+
+Sequence contexts
+-----------------
+
+The sequencer holds an active set of twelve contexts and a shadow set that is
+prepared for one target symbol. A context holds both Gold LFSRs (31 bits each),
+the phase of its next RE and the phase step per RE (STEP_SC x comb), its PRB
+range, a 12-bit mask of the subcarriers on its comb offset, the descriptor
+index, the slot offset 16 x BASE_BLOCK - k0, the scale and whether this symbol
+is the last in the resource's SYMBOLS. Bit i of each LFSR register holds
+x(n+i), so bit 0 is the next element, and c(2m) and c(2m+1) are
+``x1[0] ^ x2[0]`` and ``x1[1] ^ x2[1]``.
+
+Swap and miss
+~~~~~~~~~~~~~
+
+The first beat whose tag equals the target swaps the shadow set in, if it is
+ready. The active set applies only to beats of its own tag, and a beat of
+another symbol retires it. A beat whose tag is later than the target, or the
+target's first beat before the shadow is ready, is a miss: the shadow is
+dropped, that symbol is not accumulated and preparation starts again after the
+beat's tag. Time order uses A = (frame x 10 x 2^MU + slot) x 14 + symbol
+modulo the 10.24 s frame period, with the half-range rule, so the frame wrap
+is handled.
+
+Every beat that matches a context's range and comb steps its LFSRs by two and
+its phase by its step, also when the RE is lost to overlap, a collision code,
+overrun or completion. A resource with two contexts on one symbol (overlap)
+keeps both in step.
+
+Preparation
+~~~~~~~~~~~
+
+Preparation runs after reset, after each swap or miss, after the self-test,
+and when a bank, DONE or CONFIG write changes what the shadow was built from.
+It picks the target, the earliest armed symbol after the position of the last
+beat, from both banks' masks: a symbol is armed when some descriptor in an
+armed bank's mask has its SYMBOLS bit, whatever the descriptor's state.
+
+It then scans the armed descriptors in index order through the descriptor
+port, on which it has priority. For each one carrying the target symbol it
+checks the refusal rules, allocates the next context (the thirteenth sets
+CONTEXT_LIMIT and the rest are skipped), computes the symbol's comb offset
+with the staggering table, c_init with one multiplier over several cycles,
+the jump J = 1600 + 2 x m_first and the start phase PHASE0 + STEP_SC x offset
++ STEP_SYM x n. The modular difference n and its correction take separate
+cycles.
+
+The jump engine is a pipeline of fourteen stages. Stage i applies the
+constant 31 x 31 matrix of 2^i steps to both LFSRs when bit i of J is set,
+for i = 1 to 14 (J is always even). A jump therefore takes fourteen cycles,
+and a new one can enter every cycle. The matrices come from constant
+functions in the RTL.
+
+Twelve contexts were ready 256 cycles after the swap in the sequencer's unit
+test, inside the budget of 288 cycles that the shortest symbol (24 PRBs at
+one beat per cycle) gives.
+
+A write that cannot change the shadow set keeps it. Preparation is restarted
+only when MU changes, or when the registers of a bank that is armed for the
+target's slot (or newly armed for a slot up to the target's) change, or a DONE
+bit in such a bank's mask is cleared. So firmware can arm the other bank for a
+later slot while a symbol is about to start.
+
+Resource state
+~~~~~~~~~~~~~~
+
+Each descriptor has a repetition down-counter, an accumulated flag, its
+reference symbol with a valid bit, and the complete (PENDING) and DONE bits.
+The reference is set the first time the resource is prepared after reset,
+self-test or its DONE clear. When a context of the resource's last masked
+symbol retires and the flag is set, the counter steps; at zero the resource is
+complete and queued. The drain queue takes the lowest pending index and reads
+the descriptor's words again for its geometry, first slot
+{BASE_BLOCK, (12 x P_START) mod 16} and 3N words.
+
+Lanes
+-----
+
+One sine and cosine lookup serves all lanes, since the four antennas of an RE
+share its phase. The quarter-wave table of 1024 entries is split over two
+stages. A lane then turns the sample by the QPSK quadrant (sign and swap),
+forms the four 17 x 16 products from registered slices, sums them, and rounds,
+shifts and saturates the result. At ``LANES`` = 4 lane a serves antenna a in
+every cycle. At ``LANES`` = 2 lane 0 serves antenna 0 in the cycle an RE
+arrives and antenna 1 in the next, lane 1 antennas 2 and 3, so the input may
+carry a PRS RE every second cycle.
+
+Accumulation buffer
+-------------------
+
+Slot s of antenna a lies in bank s[3:2], row s[11:4], position s[1:0]. Four
+consecutive subcarriers form a group on one bank, and groups rotate over the
+four banks.
+
+Bank engine
+~~~~~~~~~~~
+
+Each bank engine has a queue of two group slots of four positions. REs of one
+row in a slot are merged into one word operation: the engine reads the word,
+registers the macro output next to the macro, adds the REs into their
+positions (I and Q apart, saturating at 16 bits) and writes the word back from
+a register through the self-test multiplexer. A read waits while the port or
+the read stage holds an operation on the same row, so a read never passes an
+earlier write to the same word.
+
+At ``LANES`` = 4 a bank sees at most one group of four REs every 16 cycles,
+which is at most four word operations of two port cycles each, plus one drain
+read and one clearing write: 10 of 16 port cycles. At a symbol boundary two
+groups can reach one bank four cycles apart, and the second group slot takes
+that. The unit test at full rate, with every subcarrier a PRS RE, all combs and
+the worst boundary, peaked at both slots of one bank and never overflowed.
+
+Drain
+~~~~~
+
+The drain takes the lowest pending resource and sends word w of antennas 0 to
+3, then w+1. It claims word w in all four accumulators at once, only when none
+of the four banks held an accumulation in the cycle before, and each antenna
+reads its word and writes zero in the next cycle. An RE that arrives after the
+claim waits at most two port cycles. The claim and the data travel east one
+register stage per antenna group through the street, so the words reach the
+east edge in order with no buffer there, and ``est_valid`` drops in the
+cycles where no claim could be made. DONE is set after the last clearing
+write. A block clear writes zero to whole rows of all sixteen macros at the
+lowest priority of each bank.
+
+Registers, tables and crossing
+------------------------------
+
+The AHB slave registers the address phase, takes write data in the first data
+cycle, and raises the request with address, direction and data held in
+registers that nothing resets. The core side synchronises the request, copies
+the three registers when it takes it, carries out the access and raises the
+acknowledge with the response and read data. The fabric side synchronises
+the acknowledge, drives ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_hrdata``
+from registers, and drops the request; the core drops the acknowledge when it
+sees the request low.
+
+Each small macro has a table port. Its primary reader (the sequencer on the
+descriptor table, the classifier on each map bank) owns the macro in every
+cycle it reads, and a register-file access takes the next free cycle. The
+register file keeps one write and one read holding register for table halves.
+A bank's hardware disarm is computed over a four-cycle pipeline from the S1
+tag.
+
+Memory self-test
+----------------
+
+The controller issues one operation per cycle over the six March C+ elements,
+14 operations for each of the 256 addresses, and the 128-word macros ignore
+operations on addresses 128 to 255. Each accumulator and each table port
+registers the bus once in its own channel before the multiplexers, so no
+broadcast path crosses the die in one cycle. The comparator next to each macro
+compares the registered read data with the expected background one cycle
+after the macro's output is registered, and keeps a sticky fail flag with the
+address and element of the first failing read. A test takes 3,595 cycles from
+the command to ``test_bist_done``. At its end the controller latches the
+nineteen results and pulses a clear that empties banks, counts, reference
+symbols, PENDING, DONE, the drain queue and the held map words.
+
+Test structures
+---------------
+
+Every flop is swapped for its ASAP7 scan twin (``SDFH*``, with an inverting
+output) after the floorplan. The scan ports are declared in the RTL with the
+outputs tied low and are listed as inserted. Sixteen core chains and one
+fabric chain are stitched by location after global placement, with no chain
+mixing clocks and none ending on a synchroniser's first stage. Clock gates are
+``ICGx1`` cells behind the ``clock_gate`` wrapper with their test enable on
+``test_se``; synthesis infers more gates for registers with enables.
+
+Timing
+------
+
+The block is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at
+the slow and fast corners for hold, with 5% derate early and late on cells and
+nets, 10% on the macros, which have only a typical view, and 21 ps (core) or
+60 ps (fabric) of setup uncertainty and 8 ps of hold uncertainty.
+
+Stage budget
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Item
+     - ps
+   * - Period of ``core_clk``
+     - 689.6
+   * - Setup uncertainty
+     - -21
+   * - Scan flop clock-to-output at SS, derated
+     - -80
+   * - Setup of the capturing flop
+     - -25
+   * - Clock OCV between launch and capture
+     - -10
+   * - Left for derated logic and wire
+     - 553.6
+   * - The same without the 5% derate
+     - 527
+
+A stage therefore has about 520 ps of logic and wire. The RTL is pipelined
+to about 505 ps so that the frozen design closes with about 15 ps of setup
+slack, which the kit update's 12% more M2 to M5 capacitance needs (about
+10 ps on a deep multiplier path). The group syntheses were run at 560 ps with
+the synthesis tool's layout estimate to leave that room.
+
+Macros
+~~~~~~
+
+The macros' clock-to-output is about 220 ps at SS and 240 ps with the typical
+view's derate, so every macro output is registered next to the macro with no
+logic before the register. Every macro input comes from a register through one
+multiplexer, the self-test multiplexer. The map address is the exception by
+plan: it is the S2 input latch of the pass-through, so it is computed in S1
+from the ports and leaves S2 from a register through the multiplexer. The
+macros hang on the clock tree of the registers of their channel.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, as the
+sign-off command measures them, so the registers sit at their pins. The FFT
+input has 276 ps of the period before the input registers, which leaves room
+for the map address logic in front of S1. The pass-through outputs have 310 ps
+and the drain outputs 345 ps after the output registers, so those registers
+sit in the east strip and are fed from the last street stage. The AHB ports
+have 1.25 ns each way on ``fab_clk``.
+
+Modes
+~~~~~
+
+One constraint file serves the flow and the three sign-off modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 20 24
+
+   * - Setting
+     - flow
+     - ``func``
+     - ``bist``
+     - ``shift``
+   * - ``core_clk``, ``fab_clk``
+     - 689.6 ps, 2.5 ns
+     - 689.6 ps, 2.5 ns
+     - 689.6 ps, 2.5 ns
+     - 10 ns, 10 ns
+   * - ``test_mode``
+     - 0
+     - 0
+     - 0
+     - 1
+   * - ``test_se``
+     - free
+     - 0
+     - 0
+     - 1
+   * - Port budgets
+     - as ``func``
+     - as specified
+     - as ``func``
+     - 3 ns each way
+
+``bist`` times the same paths as ``func``, because the self-test multiplexers'
+select is registered again in every channel and a test can also start from
+the register in functional operation. The flow leaves ``test_se`` free so that
+the scan paths get hold repair.
+
+Exceptions
+~~~~~~~~~~
+
+Each path between ``core_clk`` and ``fab_clk`` is bounded by a maximum delay of
+one core period, ignoring clock latency, with its hold check dropped, since
+every such path ends at a synchroniser or carries data that is held until a
+synchronised request or acknowledge selects it. ``core_rst_n`` and
+``test_bist_en`` are asynchronous inputs with the same bound. There is no
+multicycle path, no false path inside one clock and no clock group.
+
+Size
+----
+
+The first synthesis of the complete RTL counted 104,030 cells at
+``LANES`` = 4, and with the pipelining that timing needed the count settled
+at 108,591 for four lanes and 99,366 for two. The plan sets ``LANES`` within 2
+to 4 to come nearest 80,000 synthesized cells, so the block is built with
+``LANES`` = 2. The record of that run is ``runs/first_synthesis.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Estimate
+     - Synthesized alone
+   * - Sequencer: contexts, preparation, jump, resource state
+     - 24,000 with the classifier
+     - 29,925
+   * - Datapath at ``LANES`` = 2: classifier, pass-through, lanes
+     - 27,000 at four lanes
+     - 19,152
+   * - Buffer: four accumulators, drain
+     - 18,000
+     - 46,953
+   * - Control: AHB, registers, tables, self-test
+     - 9,000 with the drain
+     - 6,767
+   * - Whole block, ``LANES`` = 2
+     - 78,000
+     - 99,765 cells, 15,494 um2
+
+The layout adds taps, the clock tree, scan and hold buffers, and its instance
+count is reported beside the synthesized count in the README.
+
+Floorplan
+---------
+
+The core is (synthesized cell area + macro area) / 0.63, 1.5:1 with the long
+side east-west. With 15,957 um2 of cells by their LEF sizes and 23,555 um2 of
+macros this gives 62,718 um2, a core of 306.45 x 204.66 um, and with a margin
+of 2.16 um a die of 310.77 x 208.98 um. These numbers come from the placed
+run in ``runs/placement_timing.rst`` and are fixed at RTL freeze.
+
+.. code-block:: text
+
+   +------+----+ch0+----+----+ch1+----+----+ch2+----+----+ch3+----+---+
+   |      | A0 |   | A0 | A1 |   | A1 | A2 |   | A2 | A3 |   | A3 |   |
+   | west | b0 |   | b2 | b0 |   | b2 | b0 |   | b2 | b0 |   | b2 | e |
+   |      +----+   +----+----+   +----+----+   +----+----+   +----+ a |
+   |                      street (S5 to S7, drain)                  s |
+   |      +----+   +----+----+   +----+----+   +----+----+   +----+ t |
+   |      | A0 |   | A0 | A1 |   | A1 | A2 |   | A2 | A3 |   | A3 |   |
+   | T M M| b1 |   | b3 | b1 |   | b3 | b1 |   | b3 | b1 |   | b3 |   |
+   +------+----+---+----+----+---+----+----+---+----+----+---+----+---+
+
+The sixteen buffer macros (16.72 x 84 um) stand in eight columns of two,
+flush with the core's north and south edges, which leaves a street of
+36.66 um across the field. Antenna a takes columns 2a and 2a+1, with banks 0
+and 1 in the left column and 2 and 3 in the right one, even banks in the
+north row. The two columns of an antenna face each other across a pin channel
+of 20.41 um that holds its accumulator. The north macros are MY (left) and R0
+(right) and the south ones R180 and MX, so all pins face the channel and the
+read-data pins face the street. The three 128x64 macros (T, M, M above) sit
+on the south edge of the west region, turned R270 so that their pins face
+north toward the classifier and near the AHB pins. A strip of 17.44 um on the
+east edge holds the output registers. All macros have a halo of 2.16 um.
+
+Each region is sized from its own synthesized cell area to at most 55% of
+its rows at placement, with 1.2 times the synthesized area for scan flops and
+repair. Inside the outline that 63% sets, the rule asks for 39.7 um more
+width than there is, so all regions are narrowed alike: the west region is
+73.60 um wide. At placement the regions came to 0.549 to 0.560. The miss of a
+few thousandths is listed as open.
+
+Pins follow the interfaces: ``fft_*``, ``core_clk`` and ``core_rst_n`` on the
+west edge around the street, ``pt_*`` on the east edge above the street and
+``est_*`` below it, and ``ahb_*``, ``irq``, ``test_*`` and ``fab_clk`` on the
+south edge under the west region. Pins are on M4 and M5. Signals route on M2
+to M7 (M1 is the cells' own layer), and M1 to M4 are blocked over the macros,
+so long east-west buses cross the field on M6 over them.
+
+Power
+-----
+
+The standard-cell rails are on M1 and M2 as the platform lays them. Pairs of
+VDD and VSS straps on M9 run north-south, three to each antenna's pitch (one
+over the middle of the channel and one over each buffer column), with an
+extra pair over the east strip, and reach the rails through via stacks. M8
+straps run only over the buffer macros, where they tie the pairs together
+above the macros' own M4 supply stripes, and a macro grid joins those stripes
+to M9. Nothing is strapped on M5 to M7, which stay free for signals. Static
+IR drop is limited to 2% per rail at the typical corner with the workload's
+power and 3.5 mW per 256x128 and 1.5 mW per 128x64 macro, fed at the block's
+M9 pins. It is measured once the design is routed.
+
+Kit update
+----------
+
+The frozen design closes with about 15 ps of setup slack at SS, keeps SLVT
+near 18% of instances and keeps long east-west nets on M6. The kit update
+(no SLVT flip-flops, no lowest drive of inverters, buffers, NAND and NOR, and
+12% more capacitance on M2 to M5) is applied by script to a copy of the
+platform and run on the first routed database before freeze, to measure how
+many instances the ECO would touch against the limit of 4%.
+
+Verification
+------------
+
+A reference model in Python (``model/``) computes everything that the ports
+show from the specification alone: the Gold sequence by plain stepping from
+c_init, the comb staggering, descrambling, the phase ramp, the lane
+arithmetic, saturating accumulation, collision codes and puncture, repetition
+counting, drain order and status. It turns the test cases in ``tests/cases``
+into vector files of register accesses, beat records and expectations, with
+hashes of each resource's drain and of each record's punctured beats.
+
+The self-checking testbench (``tb/``) plays those vectors and adds directed
+tests for what needs exact timing at the ports. An assertion holds every beat
+to exactly eight cycles through the pass-through. The runs, each selected by
+``+test=``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Back-to-back 272-PRB symbols at one beat every two cycles, five
+       resources on four combs, 32 repetitions, every resource drained and
+       checked; prints the symbol's cycles and the lane count. Its activity
+       gives the power.
+   * - ``collisions``
+     - Every collision code, puncture and drop, overlap, and two resources
+       on one comb and offset with drops inside.
+   * - ``tdd``
+     - DDDSU at MU = 1, symbol 0 after the uplink slot, repetitions across
+       the frame wrap with a frequency offset, a bank left armed for a passed
+       slot.
+   * - ``resets``
+     - Each reset alone in mid-traffic, with an access or a beat in the first
+       cycle after it; the AHB reset during a held-off table write; short core
+       resets during open reads, writes and table halves.
+   * - ``bist``, ``bist_fault``
+     - Self-test from the register with traffic, refused starts, arming
+       refused, a start from ``test_bist_en``, and a stuck bit placed in one
+       macro model.
+   * - ``errors``
+     - ERROR responses, refused allocations, twelve resources at comb 12 and
+       a thirteenth, a high CRB index, a half-written mask, masks rewritten
+       during completion, DONE only after the drain.
+   * - ``tables``
+     - Table halves, map writes against the classifier, DONE clear rules.
+
+The sign-off command runs the bench in Verilator, draws mutants of the RTL,
+and from RTL freeze on measures coverage.

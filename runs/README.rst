@@ -1,0 +1,80 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. All runs are
+at full size on ASAP7. WNS and TNS are setup at SS (0.63 V, 100 C) after
+placement and its setup repair, with scan flops, clock gates, 5% derate and
+21 ps (core) or 60 ps (fabric) uncertainty, and with ideal clocks, since no
+clock tree is built yet. Hold, overflow and DRC need the clock tree and the
+router, which no run has reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 9 9 9 10 8 17
+
+   * - Run
+     - LANES
+     - Synthesized cells
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold, overflow, DRC
+     - Cell area (um2)
+     - Record
+   * - first RTL
+     - 4
+     - 104,030
+     - placement
+     - -157.4
+     - -112.7
+     - not run
+     - 15,087
+     - ``first_synthesis.rst``
+   * - pipelined units
+     - 4
+     - 107,099
+     - placement
+     - -58.2
+     - -6.4
+     - not run
+     - 16,510
+     - ``placement_timing.rst``
+   * - two lanes
+     - 2
+     - 99,717
+     - placement
+     - -144.7
+     - -14.6
+     - not run
+     - 15,355
+     - ``placement_timing.rst``
+   * - table vector, no tree at ports
+     - 2
+     - 99,065
+     - placement
+     - -45.5
+     - -4.1
+     - not run
+     - 15,449
+     - ``placement_timing.rst``
+   * - 63%, high repair effort
+     - 2
+     - 99,065
+     - placement
+     - -59.5
+     - -1.5
+     - not run
+     - 15,449
+     - ``placement_timing.rst``
+   * - map range after S1
+     - 2
+     - 99,765
+     - placement
+     - +11.7
+     - 0.0
+     - not run
+     - 15,494
+     - ``placement_timing.rst``
+
+Cell area is the synthesized standard-cell area by Liberty, without the
+23,555 um2 of macros.
