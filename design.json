@@ -77,8 +77,10 @@
       "+test=resets",
       "+test=bist",
       "+test=bist_fault +fault_macro=g_antenna[2] +fault_bank=g_bank[1] +fault_addr=77 +fault_bit=5",
+      "+test=bist_every +fault_macro=u_macro +fault_addr=100 +fault_bit=37",
       "+test=errors",
-      "+test=tables"
+      "+test=tables",
+      "+test=descriptors"
     ]
   },
   "spec": "doc/plan.rst",

@@ -81,6 +81,8 @@ The subcarrier index is k = 12 x ``fft_prb`` + ``fft_sc``. Within a symbol the
 FFT delivers the subcarriers of the active bandwidth part in increasing order
 of k, with no gaps inside the PRB range of any armed resource. Symbols arrive
 in time order, but any symbol may be missing (uplink slots and symbols in TDD).
+If a symbol ends before the last RE of a resource anyway, the resource's
+context retires when a beat of another symbol arrives.
 At ``LANES`` = 4 a beat may come in every cycle. At ``LANES`` = 2 PRS beats
 must be at least two cycles apart (see Overrun).
 

@@ -625,6 +625,18 @@ to exactly eight cycles through the pass-through. The runs, each selected by
        during completion, DONE only after the drain.
    * - ``tables``
      - Table halves, map writes against the classifier, DONE clear rules.
+   * - ``descriptors``
+     - All 64 descriptors over two slots, two repetitions each, with symbols
+       cut short, contexts retiring together and a final RE followed at once
+       by the next slot's first.
+   * - ``bist_every``
+     - The same stuck bit in all nineteen macro models, every comparator
+       reporting it.
 
 The sign-off command runs the bench in Verilator, draws mutants of the RTL,
-and from RTL freeze on measures coverage.
+and from RTL freeze on measures coverage. Two drawn mutants are not caught,
+and no test at the ports can catch them: one shortens the settle of
+CLEAR_BUSY after CLEAR_START by two core cycles, and one changes when a held
+map word is reused in a way that only a map write racing a map read could
+show. Any two register accesses reach the core at least one handshake round
+trip apart, about 18 core cycles, so neither window can be observed.

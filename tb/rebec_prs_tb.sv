@@ -1047,6 +1047,21 @@ module rebec_prs_tb;
     while (!u_ahb.in_data_phase(ticket) && !u_ahb.result_done[ticket % 256]) @(posedge core_clk);
   endtask
 
+  // irq must be low after every fab_clk edge that samples ahb_hresetn low
+  task automatic irq_across_ahb_reset(input int cycles);
+    int checked;
+    fork u_ahb.bus_reset(cycles); join_none
+    while (ahb_hresetn !== 1'b0) @(negedge fab_clk);
+    checked = 0;
+    @(negedge fab_clk);
+    while (ahb_hresetn === 1'b0) begin
+      if (irq !== 1'b0) fail($sformatf("irq is %b during the AHB reset", irq));
+      checked++;
+      @(negedge fab_clk);
+    end
+    if (checked == 0) fail("irq never checked during the AHB reset");
+  endtask
+
   // Resets run, each domain alone
   task automatic test_resets();
     int tickets [4];
@@ -1058,6 +1073,21 @@ module rebec_prs_tb;
     int waits;
     int refused;
     bring_up();
+
+    // Interrupt through an AHB reset, raised by a refused self-test
+    reg_write(bank_reg(0, 3), 32'h1, 1'b0, "BANK0_ARM");
+    reg_write(REG_COMMAND, 32'h1, 1'b0, "BIST_START");
+    reg_write(bank_reg(0, 3), 32'h0, 1'b0, "BANK0_ARM");
+    reg_write(REG_IRQ_ENABLE, 32'(1) << ST_BIST_REFUSED, 1'b0, "IRQ_ENABLE");
+    wait_fab(4);
+    if (irq !== 1'b1) fail("irq low with BIST_REFUSED set and enabled");
+    irq_across_ahb_reset(4);
+    wait_fab(4);
+    if (irq !== 1'b1) fail("irq did not return after the AHB reset");
+    reg_write(REG_STATUS, 32'(1) << ST_BIST_REFUSED, 1'b0, "BIST_REFUSED clear");
+    reg_write(REG_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+    wait_fab(4);
+    if (irq !== 1'b0) fail("irq high after BIST_REFUSED was cleared");
 
     // AHB reset in mid-traffic, a write and a read in its first cycles
     start_traffic(5, 0);
@@ -1235,11 +1265,14 @@ module rebec_prs_tb;
   endtask
 
   // Self-test runs
-  task automatic run_bist(input string how, input int fault_macro, input int fault_address);
+  task automatic run_bist(input string how, input logic [MACROS-1:0] faulty,
+                          input int fault_address);
     logic [31:0] data;
     longint start_cycle;
     longint cycles;
     int failing;
+    logic any_fault;
+    any_fault = |faulty;
     if (how == "register") begin
       reg_write(REG_COMMAND, 32'h1, 1'b0, "BIST_START");
     end else begin
@@ -1272,17 +1305,17 @@ module rebec_prs_tb;
     shadow_quiet = 1'b0;
     shadow_armed[0] = 1'b0;
     shadow_armed[1] = 1'b0;
-    if (test_bist_fail !== (fault_macro >= 0))
+    if (test_bist_fail !== any_fault)
       fail($sformatf("test_bist_fail is %b after the self-test", test_bist_fail));
-    status_expect((32'(1) << ST_BIST_DONE) | (32'(fault_macro >= 0) << ST_BIST_FAIL),
-                  (32'(1) << ST_BIST_RUNNING) | (32'(fault_macro < 0) << ST_BIST_FAIL),
+    status_expect((32'(1) << ST_BIST_DONE) | (32'(any_fault) << ST_BIST_FAIL),
+                  (32'(1) << ST_BIST_RUNNING) | (32'(!any_fault) << ST_BIST_FAIL),
                   "STATUS after the self-test");
 
     failing = 0;
     for (int macro = 0; macro < MACROS; macro++) begin
       reg_read(REG_BIST_MACRO + 13'(4 * macro), data, 1'b0, "BIST_MACRO");
       if (data[0]) failing++;
-      if (macro == fault_macro) begin
+      if (faulty[macro]) begin
         if (data[15:0] !== {8'(fault_address), 1'b0, 3'd1, 3'b0, 1'b1})
           fail($sformatf("BIST_MACRO_%0d reads %h, expected fail in element 1 at address %0d",
                          macro, data, fault_address));
@@ -1290,8 +1323,8 @@ module rebec_prs_tb;
         fail($sformatf("BIST_MACRO_%0d reads %h, expected a pass", macro, data));
       end
     end
-    if (failing != (fault_macro >= 0 ? 1 : 0))
-      fail($sformatf("%0d macros failed the self-test", failing));
+    if (failing != $countones(faulty))
+      fail($sformatf("%0d macros failed the self-test, expected %0d", failing, $countones(faulty)));
     reg_write(REG_STATUS, 32'(1) << ST_BIST_DONE, 1'b0, "BIST_DONE clear");
   endtask
 
@@ -1307,7 +1340,7 @@ module rebec_prs_tb;
     write_map(1, 3, 64'hFFFF_EEEE_DDDD_CCCC);
     start_traffic(9, 0);
     wait_core(100);
-    run_bist("register", -1, 0);
+    run_bist("register", '0, 0);
     wait_core(100);
     stop_traffic();
     reg_expect(bank_reg(1, 1), 32'h0, 32'hFFFF_FFFF, "bank mask cleared by the self-test");
@@ -1358,7 +1391,7 @@ module rebec_prs_tb;
     // From test_bist_en, with a bank armed
     write_descriptor(3, desc_word0(0, 24, 0, 0, 14'h1, 5, 0, 0), desc_word1(0, 0, 0, 0));
     arm_bank(0, 22, 5, 64'h8);
-    run_bist("pin", -1, 0);
+    run_bist("pin", '0, 0);
     reg_expect(bank_reg(0, 3), 32'h0, 32'h1, "bank disarmed by the self-test");
     reg_expect(bank_reg(0, 1), 32'h0, 32'hFFFF_FFFF, "bank mask cleared by the self-test");
     reg_expect(REG_DONE_LO, 32'h0, 32'hFFFF_FFFF, "DONE cleared by the self-test");
@@ -1392,7 +1425,26 @@ module rebec_prs_tb;
     end
     note($sformatf("fault expected in macro %0d at address %0d", macro, address));
     bring_up();
-    run_bist("register", macro, address);
+    run_bist("register", MACROS'(1) << macro, address);
+  endtask
+
+  // The same stuck bit in every macro, so that every comparator must see it
+  task automatic test_bist_every();
+    string macro_text;
+    int address;
+    address = 0;
+    if (!$value$plusargs("fault_macro=%s", macro_text)) begin
+      fail("bist_every needs +fault_macro");
+      return;
+    end
+    void'($value$plusargs("fault_addr=%d", address));
+    if (address > 127) begin
+      fail($sformatf("+fault_addr=%0d lies beyond the 128-word macros", address));
+      return;
+    end
+    note($sformatf("fault expected in every macro at address %0d", address));
+    bring_up();
+    run_bist("register", '1, address);
   endtask
 
   // Errors run: bus errors, refusals and limits
@@ -1647,6 +1699,12 @@ module rebec_prs_tb;
     reg_expect(REG_PENDING_HI, 32'h0, 32'h2, "PENDING after DONE");
     wait_fab(4);
     if (irq !== 1'b1) fail("irq low with DONE set and DONE_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'h0, 1'b0, "IRQ_ENABLE");
+    wait_fab(4);
+    if (irq !== 1'b0) fail("irq high with DONE set and DONE_ENABLE clear");
+    reg_write(REG_IRQ_ENABLE, 32'h8000_0000, 1'b0, "DONE_ENABLE");
+    wait_fab(4);
+    if (irq !== 1'b1) fail("irq low after DONE_ENABLE was set again");
     reg_write(REG_DONE_HI, 32'h2, 1'b0, "DONE clear");
     wait_fab(4);
     if (irq !== 1'b0) fail("irq high after DONE was cleared");
@@ -1835,8 +1893,16 @@ module rebec_prs_tb;
     lead_in(51, 2);
     expect_pattern(0, prb_range(0, 23));
     expect_pattern(1, prb_range(24, 99) | prb_range(111, 271));
-    push_symbol(51, 3, 0, 0, 272, 1, 32'h5100);
-    push_symbol(51, 4, 0, 0, 1, 1, 32'h5101);
+    fork
+      begin
+        push_symbol(51, 3, 0, 0, 272, 1, 32'h5100);
+        push_symbol(51, 4, 0, 0, 1, 1, 32'h5101);
+      end
+      begin
+        wait_core(2000);
+        status_expect(32'(1) << ST_ACTIVE, 32'h0, "ACTIVE during an armed symbol");
+      end
+    join
     fft_flush();
     wait_drained(0, 4000);
     wait_drained(1, 8000);
@@ -1844,6 +1910,9 @@ module rebec_prs_tb;
     status_expect(32'(1) << ST_OVERLAP, (32'(1) << ST_MISS) | (32'(1) << ST_MAP_RESERVED),
                   "same comb and offset");
     reg_write(REG_DONE_LO, 32'h3, 1'b0, "DONE clear");
+    status_expect(32'h0, (32'(1) << ST_ACTIVE) | (32'(1) << ST_BANK0_ARMED) |
+                  (32'(1) << ST_BANK1_ARMED) | (32'(1) << ST_DRAIN_BUSY),
+                  "ACTIVE with every bank disarmed and every drain done");
   endtask
 
   // Directed part of the TDD run, MU = 1 with DDDSU
@@ -2082,6 +2151,8 @@ module rebec_prs_tb;
         endcase
       end
       "bist_fault": test_bist_fault();
+      "bist_every": test_bist_every();
+      "descriptors": play_case("descriptors");
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
