@@ -63,7 +63,8 @@ target, and minor otherwise.
        The end of the test clears banks, counts, done bits and the drain
        queue.
      - ``bist``: test from a register with traffic running, checked beat for
-       beat; refused start; fault placed in one macro model.
+       beat, and a refused start; ``bist_fault``: a stuck bit placed in one
+       macro model, read back.
    * - L5, O1, O2
      - With TDD the engine prepared the next symbol of the slot, so symbol 0
        after every uplink gap was lost and flagged as a miss. The phase
