@@ -78,3 +78,20 @@ router, which no run has reached.
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Decided
+   * - ``first_synthesis.rst``
+     - The unit sizes against the plan and ``LANES`` = 2.
+   * - ``placement_timing.rst``
+     - The RTL and flow changes from -157 ps to +11.7 ps at placement, the
+       worst path by unit and the region densities.
+   * - ``verification.rst``
+     - The bench's findings, the mutants before and after the new tests, and
+       the run times.
