@@ -103,3 +103,66 @@ endef
 .PHONY: eqcheck eqcheck-bad
 eqcheck: equivalence
 eqcheck-bad: equivalence-bad
+
+# Clock tree, routing and the final stage
+define run_layout_cts
+	$(ORFS_MAKE) do-cts
+endef
+
+define run_layout_global_route
+	$(ORFS_MAKE) do-5_1_grt
+endef
+
+define run_layout_route
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+endef
+
+# The flow's own targets merge the GDS with KLayout.
+define run_layout_final
+	$(ORFS_MAKE) do-finish do-gds
+endef
+
+# Placed timing with the installed and the updated kit
+define run_kit_timing
+	env KIT_DB=$(abspath $(KIT_DB)) KIT_SDC=$(abspath $(SDC_FILE)) \
+	    KIT_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	    KIT_SET_RC=$(PLATFORM_DIR)/setRC.tcl KIT_UPDATED_SET_RC=$(abspath $(KIT_PLATFORM))/setRC.tcl \
+	    KIT_DONT_USE=$(abspath $(KIT_PLATFORM))/dont_use.txt \
+	    KIT_REPORT=$(abspath $(KIT_DIR))/kit_timing.rpt KIT_THREADS=$(THREADS) KIT_MARGIN=$(KIT_MARGIN) \
+	  $(PNR_EXE) -no_splash -exit scripts/kit_timing.tcl > $(KIT_DIR)/kit_timing.log 2>&1 \
+	  || { tail -n 20 $(KIT_DIR)/kit_timing.log; exit 1; }
+	@cat $(KIT_DIR)/kit_timing.rpt
+endef
+
+# Simulation of the project's own checks
+# poppy runs in four states, so a register that no reset reaches stays X.
+# $(1) is the file list, $(2) the top module and $(3) the log.
+SIM_EXE ?= /usr/local/bin/poppy
+CHECK_SEED ?= 1
+CHECK_THREADS ?= 4
+
+define run_check_sim
+	$(SIM_EXE) sim -f $(1) --top $(2) --seed $(CHECK_SEED) --timescale 1ns/1ps \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(3) 2>&1
+endef
+
+# The kit's cell models carry zero delays and timing checks that only make
+# noise at zero delay, so paths and checks are off.
+define run_check_netlist_sim
+	$(SIM_EXE) sim -f $(1) --top $(2) --seed $(CHECK_SEED) -nospecify \
+	  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) > $(3) 2>&1
+endef
+
+# Whole netlist of a layout stage for the scan shift check. The script also
+# writes the copy for the equivalence check, which this check leaves unused.
+define write_scan_netlist
+	mkdir -p $(SCAN_SHIFT_DIR)
+	env NETLIST_DB=$(abspath $(SCAN_SHIFT_DB)) \
+	    NETLIST_OUT=$(abspath $(SCAN_SHIFT_NETLIST)) \
+	    NETLIST_COPY=$(abspath $(SCAN_SHIFT_DIR))/equivalence_copy.v \
+	    NETLIST_REMOVED_PORTS=test_so \
+	    NETLIST_SCAN_SOURCE='test_si[0]' \
+	  $(PNR_EXE) -exit flow/write_netlist.tcl > $(SCAN_SHIFT_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(SCAN_SHIFT_DIR)/write_netlist.log; exit 1; }
+	@grep 'netlist copy:' $(SCAN_SHIFT_DIR)/write_netlist.log
+endef
