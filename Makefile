@@ -57,7 +57,7 @@ define stage_end
 endef
 
 .PHONY: all flow synth floorplan place floorplan-sizes check-floorplan check-floorplan-bad \
-	early equivalence equivalence-bad clean FORCE
+	early equivalence equivalence-bad cts grt route final check-scan check-scan-bad clean FORCE
 
 all: flow
 flow: place
@@ -88,8 +88,8 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	$(call stage_end,floorplan)
 
 # Placement with setup repair
-PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/place_repair.tcl flow/write_def.tcl \
-	tools/tools.mk
+PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \
+	flow/write_def.tcl tools/tools.mk
 
 $(STAMP_DIR)/place: $(ORFS_RESULTS)/2_floorplan.odb FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(FLOW_HOME))
@@ -163,6 +163,81 @@ equivalence-bad: $(EQ_NETLIST) $(EQ_REFERENCE)
 	  $(EQ_NETLIST) > $(EQ_DIR)/in/inverted_port.v
 	diff $(EQ_NETLIST) $(EQ_DIR)/in/inverted_port.v || true
 	$(call run_equivalence,inverted_port,different)
+
+# Clock tree with timing repair
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(SDC_FILE) constraints/$(DESIGN)_scan.sdc flow/config.mk \
+	flow/cts.tcl flow/cts_repair.tcl flow/stage_timing.tcl scripts/clock_report.tcl tools/tools.mk
+
+$(STAMP_DIR)/cts: $(ORFS_RESULTS)/3_place.def FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(FLOW_HOME))
+
+$(ORFS_RESULTS)/4_cts.odb: $(STAMP_DIR)/cts
+	$(call stage_start,cts)
+	$(run_layout_cts)
+	$(call stage_end,cts)
+
+# Global route, which stops on overflow
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/route_report.tcl flow/stage_timing.tcl \
+	scripts/clock_report.tcl tools/tools.mk
+
+$(STAMP_DIR)/grt: $(ORFS_RESULTS)/4_cts.odb FORCE
+	$(call content_stamp,$(GRT_INPUTS),$(FLOW_HOME))
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt
+	$(call stage_start,grt)
+	$(run_layout_global_route)
+	$(call stage_end,grt)
+
+# Detailed route, antenna repair and filler cells
+route: $(ORFS_RESULTS)/5_route.odb
+
+ROUTE_INPUTS := $(ORFS_RESULTS)/5_1_grt.odb flow/config.mk tools/tools.mk
+
+$(STAMP_DIR)/route: $(ORFS_RESULTS)/5_1_grt.odb FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(FLOW_HOME))
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMP_DIR)/route
+	$(call stage_start,route)
+	$(run_layout_route)
+	$(call stage_end,route)
+
+# Final database, DEF and merged GDS
+final: $(ORFS_RESULTS)/6_final.gds
+
+FINAL_INPUTS := $(ORFS_RESULTS)/5_route.odb flow/config.mk flow/final_rc.tcl flow/final_report.tcl \
+	flow/stage_timing.tcl scripts/clock_report.tcl tools/tools.mk
+
+$(STAMP_DIR)/final: $(ORFS_RESULTS)/5_route.odb FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(FLOW_HOME))
+
+$(ORFS_RESULTS)/6_final.gds: $(STAMP_DIR)/final
+	$(call stage_start,final)
+	$(run_layout_final)
+	$(call stage_end,final)
+
+# Scan chains of a layout against the stitching record
+SCAN_DEF ?= $(ORFS_RESULTS)/3_place.def
+SCAN_ORDER := $(ORFS_RESULTS)/scan_chains.order
+SCAN_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(SCAN_DEF) openroad -no_splash -no_init -exit scripts/check_scan.tcl
+
+check-scan: $(SCAN_DEF)
+	CHECK_ORDER=$(SCAN_ORDER) $(SCAN_CHECK)
+
+# The same check against a record with two flops of chain 3 swapped, which
+# must fail.
+check-scan-bad: $(SCAN_DEF)
+	@mkdir -p $(CHECK_DIR)
+	awk '$$1 == 3 && $$2 == 10 { held = $$0; next } { print } $$1 == 3 && $$2 == 11 { print held }' \
+	  $(SCAN_ORDER) > $(CHECK_DIR)/swapped_chain.order
+	@if CHECK_ORDER=$(CHECK_DIR)/swapped_chain.order $(SCAN_CHECK); then \
+	  echo "check-scan-bad: the check passed a swapped chain"; exit 1; \
+	else \
+	  echo "check-scan-bad: the check failed on the swapped chain, as it must"; \
+	fi
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -55,5 +55,31 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The stock repair after the tree is skipped, because the port budgets must
+# be read again against the built tree first (cts_repair.tcl).
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC_FILES = $(FLOW_SDC_FILE) $(abspath $(FLOW_DIR)/../constraints/rebec_prs_scan.sdc)
+export CLOCK_REPORT_TCL = $(abspath $(FLOW_DIR)/../scripts/clock_report.tcl)
+
+# The SRAMs' own 50 ps hold check is in their Liberty view, which serves both
+# corners, so the margin here only covers the estimate.
+export HOLD_SLACK_MARGIN = 5
+
+# Global and detailed route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+
+# Final stage
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report. The fakerams have no GDS of their own.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export GDS_ALLOW_EMPTY = fakeram.*

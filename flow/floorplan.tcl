@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
       set pair_left [expr {$core_left + $west_width + $antenna * (2 * $width + $channel_width)}]
       set x [expr {$side eq "left" ? $pair_left : $pair_left + $width + $channel_width}]
       set y [expr {$row eq "north" ? $core_top - $height : $core_bottom}]
+      set buffer_width $width
+      set buffer_height $height
       place_macro -macro_name $name -location [list $x $y] \
         -orientation [dict get $buffer_orient ${row}_$side]
     }
@@ -50,21 +52,41 @@ foreach inst [$block getInsts] {
 }
 
 # Tables
-# The descriptor table and the two map banks share the south edge of the west
-# region with equal gaps. R270 turns their pins, which lie on the left edge,
-# to the north.
+# The descriptor table and the two map banks stand upright along the south
+# edge of the west region, the first flush with the core's west edge. MY puts
+# their pins, which lie on the left edge, on the east side, where each table
+# has the gap before the next one for its pin escape. A quarter turn would
+# leave the M4 pins across the M4 tracks, with no access point.
 set tables [lsort -integer -index 0 $tables]
 set table_count [llength $tables]
 set table_span 0.0
 foreach entry $tables {
   set master [[lindex $entry 1] getMaster]
-  set table_span [expr {$table_span + [$master getHeight] / double($dbu)}]
+  set table_span [expr {$table_span + [$master getWidth] / double($dbu)}]
 }
-set gap [expr {($west_width - $halo - $table_span) / ($table_count + 1)}]
-set x [expr {$core_left + $gap}]
+set gap [expr {($west_width - $halo - $table_span) / $table_count}]
+set x $core_left
 foreach entry $tables {
   set inst [lindex $entry 1]
   set master [$inst getMaster]
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R270
-  set x [expr {$x + [$master getHeight] / double($dbu) + $gap}]
+  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MY
+  set x [expr {$x + [$master getWidth] / double($dbu) + $gap}]
+}
+
+# Channel mouths
+# Where a channel crosses the street, the channel's own logic meets the
+# street's through traffic, and global routing overflowed there on the
+# horizontal layers. A partial blockage holds the cell density there down. It
+# is soft, since the taps and row ends inside it are fixed and legalisation
+# would take a hard one as a fault.
+set mouth_density 35.0
+set street_bottom [expr {$core_bottom + $buffer_height}]
+set street_top [expr {$core_top - $buffer_height}]
+for {set antenna 0} {$antenna < 4} {incr antenna} {
+  set left [expr {$core_left + $west_width + $antenna * (2 * $buffer_width + $channel_width) + $buffer_width + $halo}]
+  set right [expr {$left + $channel_width - 2 * $halo}]
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($street_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($street_top * $dbu)}]]
+  $blockage setMaxDensity $mouth_density
+  $blockage setSoft
 }

@@ -59,10 +59,11 @@ add_pdn_stripe -grid buffers -layer M8 -width $strap_width -spacing $strap_spaci
 add_pdn_connect -grid buffers -layers {M4 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid buffers -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The tables are turned, so their stripes run north-south under the M8 straps.
+# The tables stand like the buffers, with their stripes east-west. The M9
+# pairs of the core grid cross every table (check_floorplan counts the vias).
 define_pdn_grid -name tables -macro -cells fakeram7_128x64 \
   -voltage_domains CORE -halo [lrepeat 4 $::env(FP_HALO)]
 add_pdn_stripe -grid tables -layer M8 -width $strap_width -spacing $strap_spacing \
   -pitch [expr {2 * $pair_width}] -offset $strap_spacing
-add_pdn_connect -grid tables -layers {M4 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid tables -layers {M4 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid tables -layers {M8 M9} -cut_pitch {0.114 0.114}

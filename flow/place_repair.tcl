@@ -1,5 +1,12 @@
 # Setup repair after detailed placement
 
+# Mouth blockages
+# They only steer global placement. They are removed here, because a DEF
+# cannot carry a soft partial blockage that OpenROAD reads back.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Hold waits for the clock tree, so only setup is repaired here.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement

@@ -164,11 +164,23 @@ for {set column 0} {$column < 8} {incr column} {
 }
 result $order_ok "buffer columns" "eight columns of two, west to east in antenna order"
 
+# The tables' pins lie on the east edge once mirrored, and need clear room
+# east of them for their escape.
+set escape_width [expr {2 * $halo}]
 foreach inst $tables {
   lassign [box_of $inst] x0 y0 x1 y1
   set orient [$inst getOrient]
-  result [expr {$orient eq "R270" && abs($y0 - $core_bottom) <= $tolerance && $x1 <= $core_left + $west_width}] \
-    "table [$inst getName]" "$orient at ([format %.3f $x0] [format %.3f $y0]), R270 on the south edge of the west region wanted"
+  set clear [expr {$core_left + $west_width - $x1}]
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 >= $x1 - $tolerance && $by0 < $y1 && $by1 > $y0} {
+      set clear [expr {min($clear, $bx0 - $x1)}]
+    }
+  }
+  result [expr {$orient eq "MY" && abs($y0 - $core_bottom) <= $tolerance && $x0 >= $core_left - $tolerance \
+      && $x1 <= $core_left + $west_width && $clear >= $escape_width}] \
+    "table [$inst getName]" [format "%s at (%.3f %.3f) with %.2f um clear east of its pins, MY on the south edge of the west region and %.2f um wanted" \
+      $orient $x0 $y0 $clear $escape_width]
 }
 
 # Regions
@@ -344,6 +356,7 @@ result $level_ok "signal layers" "flow settings $layer_settings, within M1 to M7
 set stripe_layers {}
 set patch_count 0
 set stray_stripes {}
+set table_vias {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -351,6 +364,21 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+        foreach inst $tables {
+          lassign [box_of $inst] x0 y0 x1 y1
+          if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            dict incr table_vias "[$inst getName] [$net getName]"
+          }
+        }
         continue
       }
       set layer [[$wire getTechLayer] getName]
@@ -368,6 +396,16 @@ foreach net [$block getNets] {
 set stray_detail [expr {[dict size $stray_stripes] ? ", stripes also on $stray_stripes" : ""}]
 result [expr {[dict size $stripe_layers] > 0 && [dict size $stray_stripes] == 0}] "supply layers" \
   "stripes on [lsort [dict keys $stripe_layers]]$stray_detail and $patch_count via stack patches, only M1 M2 M8 M9 wanted"
+
+foreach inst $tables {
+  set counts {}
+  foreach net_name {VDD VSS} {
+    set key "[$inst getName] $net_name"
+    lappend counts [expr {[dict exists $table_vias $key] ? [dict get $table_vias $key] : 0}]
+  }
+  result [expr {[lindex $counts 0] > 0 && [lindex $counts 1] > 0}] "table supply [$inst getName]" \
+    "[lindex $counts 0] VDD and [lindex $counts 1] VSS vias on its M4 stripes, some of each wanted"
+}
 
 # Signal wiring is read from the DEF's own text.
 set high_layers {}
@@ -391,10 +429,10 @@ result [expr {[dict size $high_layers] == 0}] "signal wires" \
 # inverters come in pairs.
 set enable_nets {}
 set scan_enable [$block findNet test_se]
-set pending [expr {$scan_enable eq "NULL" ? {} : [list [list $scan_enable 0]]}]
-while {[llength $pending] > 0} {
-  lassign [lindex $pending 0] net inverted
-  set pending [lrange $pending 1 end]
+set queue [expr {$scan_enable eq "NULL" ? {} : [list [list $scan_enable 0]]}]
+while {[llength $queue] > 0} {
+  lassign [lindex $queue 0] net inverted
+  set queue [lrange $queue 1 end]
   if {[dict exists $enable_nets [$net getName]]} {
     continue
   }
@@ -407,7 +445,7 @@ while {[llength $pending] > 0} {
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend pending [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]]
+        lappend queue [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master_name]}]]
       }
     }
   }

@@ -1,0 +1,24 @@
+# Clock tree preparation of rebec_prs
+
+# Clock wires are estimated on M5. The platform's clock value (51 ohm/um)
+# is close to three times what M5 has.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder would put all SRAMs on a macro tree of their own, clocked
+# well ahead of the registers that talk to them. Their clock pins are taken
+# off here and hung on the nearest register leaf after the tree
+# (cts_repair.tcl), so each SRAM shares its channel's latency.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    utl::error FLW 951 "SRAM [$inst getName] has no clock net"
+  }
+  lappend ::sram_clock_pins [list [$inst getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+utl::info FLW 952 "[llength $::sram_clock_pins] SRAM clock pins taken off for the tree"
