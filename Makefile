@@ -243,3 +243,15 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Kit update on a copy of the platform, and the placed design timed with it
+KIT_DIR ?= build/kit
+KIT_PLATFORM := $(KIT_DIR)/asap7_update
+KIT_DB ?= $(ORFS_RESULTS)/3_place.odb
+KIT_MARGIN ?= 0
+
+.PHONY: kit-update
+kit-update: $(KIT_DB)
+	python3 scripts/kit_update.py --source $(PLATFORM_DIR) --target $(KIT_PLATFORM)
+	sha256sum $(KIT_DB)
+	$(run_kit_timing)
