@@ -255,3 +255,95 @@ kit-update: $(KIT_DB)
 	python3 scripts/kit_update.py --source $(PLATFORM_DIR) --target $(KIT_PLATFORM)
 	sha256sum $(KIT_DB)
 	$(run_kit_timing)
+
+# Checks that sign-off does not make
+CHECKS_DIR ?= build/checks
+
+.PHONY: xcheck xcheck-bad vt-share vt-share-bad scan-shift scan-shift-bad scan-shift-netlist
+
+# Four-state reset check of the RTL
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_FILES = $(RTL_FILES) $(wildcard models/*.v) tb/xcheck_tb.sv
+
+xcheck:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) has no list under files"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	$(call run_check_sim,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/xcheck.log) \
+	  || { tail -n 30 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@grep '^xcheck passed' $(XCHECK_DIR)/xcheck.log || { echo "xcheck: the bench did not finish"; exit 1; }
+
+# The same run with the reset of the self-test done flag taken out of a copy
+# of its module, which must fail on test_bist_done.
+XCHECK_BAD_SOURCE := rtl/prs_bist_ctrl.sv
+XCHECK_BAD_COPY := $(XCHECK_DIR)/unreset/$(notdir $(XCHECK_BAD_SOURCE))
+
+xcheck-bad:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) has no list under files"; exit 1; }
+	@mkdir -p $(dir $(XCHECK_BAD_COPY))
+	sed "0,/^      done_q <= 1'b0;$$/{//d}" $(XCHECK_BAD_SOURCE) > $(XCHECK_BAD_COPY)
+	@if cmp -s $(XCHECK_BAD_SOURCE) $(XCHECK_BAD_COPY); then echo "xcheck-bad: no reset of done_q found"; exit 1; fi
+	printf '%s\n' $(patsubst $(XCHECK_BAD_SOURCE),$(XCHECK_BAD_COPY),$(XCHECK_FILES)) > $(XCHECK_DIR)/unreset.f
+	@if $(call run_check_sim,$(XCHECK_DIR)/unreset.f,xcheck_tb,$(XCHECK_DIR)/unreset.log); then \
+	  echo "xcheck-bad: the check passed an unreset register"; exit 1; \
+	elif grep '^xcheck: test_bist_done is unknown' $(XCHECK_DIR)/unreset.log; then \
+	  echo "xcheck-bad: the check failed on the unreset register, as it must"; \
+	else \
+	  tail -n 30 $(XCHECK_DIR)/unreset.log; echo "xcheck-bad: the run failed for another reason"; exit 1; \
+	fi
+
+# SLVT share of the latest stage that has a DEF
+VT_RESULTS ?= $(ORFS_RESULTS)
+VT_DEF ?= $(firstword $(wildcard $(addprefix $(VT_RESULTS)/,6_final.def 5_route.def 4_cts.def)) $(VT_RESULTS)/3_place.def)
+VT_LIMIT ?= 25
+
+vt-share:
+	python3 scripts/vt_share.py --limit $(VT_LIMIT) $(VT_DEF)
+
+# The same count against a limit of 1%, which must fail.
+vt-share-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if python3 scripts/vt_share.py --limit 1 $(VT_DEF) > $(CHECKS_DIR)/vt_share_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/vt_share_bad.log; echo "vt-share-bad: the check passed at 1%"; exit 1; \
+	elif grep '^vt share failed: SLVT above 1%' $(CHECKS_DIR)/vt_share_bad.log; then \
+	  echo "vt-share-bad: the check failed at 1%, as it must"; \
+	else \
+	  cat $(CHECKS_DIR)/vt_share_bad.log; echo "vt-share-bad: the count failed for another reason"; exit 1; \
+	fi
+
+# Scan shift through every chain of the latest stitched layout
+# The router's placed, clock-tree or routed database is written out as
+# Verilog and simulated with the kit's cell models in shift mode.
+SCAN_SHIFT_RESULTS ?= $(ORFS_RESULTS)
+SCAN_SHIFT_DB ?= $(firstword $(wildcard $(addprefix $(SCAN_SHIFT_RESULTS)/,5_route.odb 4_cts.odb 3_place.odb)))
+SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan
+SCAN_SHIFT_NETLIST := $(SCAN_SHIFT_DIR)/stage.v
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_SHIFT_ARGS = --netlist $(SCAN_SHIFT_NETLIST) \
+	--record $(SCAN_SHIFT_RESULTS)/scan_chains.json --order $(SCAN_SHIFT_RESULTS)/scan_chains.order \
+	--cell-models $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v \
+	--macro-models $(addprefix models/,$(addsuffix .v,$(MACRO_CELLS))) --bench tb/scan_shift_tb.sv
+
+scan-shift-netlist:
+	@test -n "$(SCAN_SHIFT_DB)" || { echo "scan-shift: no 5_route, 4_cts or 3_place database in $(SCAN_SHIFT_RESULTS)"; exit 1; }
+	@echo "scan-shift: netlist of $(SCAN_SHIFT_DB)"
+	$(write_scan_netlist)
+
+scan-shift: scan-shift-netlist
+	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) --out $(SCAN_SHIFT_DIR)/stitched
+	$(call run_check_netlist_sim,$(SCAN_SHIFT_DIR)/stitched/files.f,scan_shift_tb,$(SCAN_SHIFT_DIR)/stitched.log) \
+	  || { tail -n 30 $(SCAN_SHIFT_DIR)/stitched.log; exit 1; }
+	@grep '^scan shift' $(SCAN_SHIFT_DIR)/stitched.log
+	@grep -q '^scan shift passed' $(SCAN_SHIFT_DIR)/stitched.log || { echo "scan-shift: the bench did not finish"; exit 1; }
+
+# The same run on a copy with flops 10 and 11 of chain 3 swapped in their SI
+# connections, which must fail on chain 3.
+scan-shift-bad: scan-shift-netlist
+	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) --out $(SCAN_SHIFT_DIR)/swapped --swap 3:10:11
+	@if $(call run_check_netlist_sim,$(SCAN_SHIFT_DIR)/swapped/files.f,scan_shift_tb,$(SCAN_SHIFT_DIR)/swapped.log); then \
+	  echo "scan-shift-bad: the check passed a swapped chain"; exit 1; \
+	elif grep 'scan shift: chain 3 (length' $(SCAN_SHIFT_DIR)/swapped.log; then \
+	  echo "scan-shift-bad: the check failed on the swapped chain, as it must"; \
+	else \
+	  tail -n 30 $(SCAN_SHIFT_DIR)/swapped.log; echo "scan-shift-bad: the run failed for another reason"; exit 1; \
+	fi
