@@ -89,8 +89,9 @@ target, and minor otherwise.
        than about 10 ps of slack would fail after it.
      - serious
      - The frozen design closes with about 15 ps of setup slack at SS.
-     - The kit-update run on the first routed database (after the first
-       full pass).
+     - ``runs/kit_update.rst``: the kit-update script on the placed
+       database, with the failing endpoints and the instances an ECO would
+       touch; it is run again on the first routed database.
    * - B3
      - The west region had to hold about 51,000 cells in 63 um of rows, 69%
        at the start and up to 90% after scan and repair.

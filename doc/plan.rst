@@ -357,7 +357,12 @@ Every flop is swapped for its ASAP7 scan twin (``SDFH*``, with an inverting
 output) after the floorplan. The scan ports are declared in the RTL with the
 outputs tied low and are listed as inserted. Sixteen core chains and one
 fabric chain are stitched by location after global placement, with no chain
-mixing clocks and none ending on a synchroniser's first stage. Clock gates are
+mixing clocks and none ending on a synchroniser's first stage. Each core
+chain takes a west-to-east strip of about 1,894 flops, out along one half and
+back along the other, so that both its ports lie near the south edge; the
+fabric chain has 90 flops. Chains of odd length invert, since the scan flops
+drive only QN, and the stitching writes each chain's order and parity beside
+the database for the shift simulation. Clock gates are
 ``ICGx1`` cells behind the ``clock_gate`` wrapper with their test enable on
 ``test_se``; synthesis infers more gates for registers with enables.
 
@@ -409,6 +414,17 @@ multiplexer, the self-test multiplexer. The map address is the exception by
 plan: it is the S2 input latch of the pass-through, so it is computed in S1
 from the ports and leaves S2 from a register through the multiplexer. The
 macros hang on the clock tree of the registers of their channel.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets a tree of LVT buffers, with clock wires estimated on M5 and
+at most 30 ps of skew asked of the tree builder. The macros' clock pins are
+taken off before the tree is built and hung on the nearest register leaf of
+their own channel afterwards, so that a macro and the registers around it see
+the same latency and hold at the macros stays within reach. After the tree
+the constraints are read again with the tree built, so that the port budgets
+count from the mean arrival, and setup and hold are repaired.
 
 Ports
 ~~~~~
@@ -535,9 +551,14 @@ north row. The two columns of an antenna face each other across a pin channel
 of 20.41 um that holds its accumulator. The north macros are MY (left) and R0
 (right) and the south ones R180 and MX, so all pins face the channel and the
 read-data pins face the street. The three 128x64 macros (T, M, M above) sit
-on the south edge of the west region, turned R270 so that their pins face
-north toward the classifier and near the AHB pins. A strip of 17.44 um on the
-east edge holds the output registers. All macros have a halo of 2.16 um.
+on the south edge of the west region near the AHB pins, the first against the
+core's west edge, mirrored (MY) so that their pins face east into the west
+region, with a gap for the pin escape east of each. A quarter turn would
+leave their M4 pins with no access from the router. A strip of 17.44 um on
+the east edge holds the output registers. All macros have a halo of 2.16 um.
+Where a channel crosses the street, a soft placement blockage of 35% keeps
+cell density down, because the channel's nets meet the street's east-west
+traffic there.
 
 Each region is sized from its own synthesized cell area to at most 55% of
 its rows at placement, with 1.2 times the synthesized area for scan flops and

@@ -2,11 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. All runs are
-at full size on ASAP7. WNS and TNS are setup at SS (0.63 V, 100 C) after
-placement and its setup repair, with scan flops, clock gates, 5% derate and
-21 ps (core) or 60 ps (fabric) uncertainty, and with ideal clocks, since no
-clock tree is built yet. Hold, overflow and DRC need the clock tree and the
-router, which no run has reached.
+at full size on ASAP7. WNS and TNS are setup at SS (0.63 V, 100 C) at the
+last stage reached, with scan flops, clock gates, 5% derate and 21 ps (core)
+or 60 ps (fabric) uncertainty; after placement the clocks are ideal. No run
+has reached detailed routing, so there is no router DRC count yet.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +74,15 @@ router, which no run has reached.
      - not run
      - 15,494
      - ``placement_timing.rst``
+   * - scan, tree, global route
+     - 2
+     - 99,765
+     - global route
+     - +7.0
+     - 0.0
+     - hold +5.3 (FF); overflow 190 tracks; DRC not run
+     - 15,494
+     - ``first_route.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -95,3 +103,9 @@ Records
    * - ``verification.rst``
      - The bench's findings, the mutants before and after the new tests, and
        the run times.
+   * - ``first_route.rst``
+     - Scan stitching, the clock tree, the tables' orientation and the first
+       global route with its overflow and hold buffers.
+   * - ``kit_update.rst``
+     - The kit update applied by script and the placed design timed with it,
+       with the instances an ECO would touch.
