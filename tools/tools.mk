@@ -71,8 +71,8 @@ EQ_BUDGET_S ?= 1800
 
 define write_equivalence_netlist
 	mkdir -p $(EQ_DIR)/in
-	env NETLIST_DB=$(abspath $(ORFS_RESULTS))/3_place.odb \
-	    NETLIST_OUT=$(abspath $(ORFS_RESULTS))/3_place.v \
+	env NETLIST_DB=$(abspath $(EQ_DB)) \
+	    NETLIST_OUT=$(abspath $(basename $(EQ_DB))).v \
 	    NETLIST_COPY=$(abspath $(EQ_NETLIST)) \
 	    NETLIST_REMOVED_PORTS="$(EQ_REMOVED_OUTPUTS)" \
 	    NETLIST_SCAN_SOURCE='$(EQ_SCAN_SOURCE)' \
@@ -165,4 +165,17 @@ define write_scan_netlist
 	  $(PNR_EXE) -exit flow/write_netlist.tcl > $(SCAN_SHIFT_DIR)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(SCAN_SHIFT_DIR)/write_netlist.log; exit 1; }
 	@grep 'netlist copy:' $(SCAN_SHIFT_DIR)/write_netlist.log
+endef
+
+# Routed design against the CI targets. $(1) is the database.
+define run_route_check
+	env CHECK_DB=$(abspath $(1)) CHECK_DRC=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
+	    CHECK_TIMING=$(abspath $(ORFS_REPORTS))/6_final_timing.rpt CHECK_PENDING=signoff/pending \
+	  $(PNR_EXE) -exit scripts/check_route.tcl
+endef
+
+# $(1) is the routed database, $(2) the net and $(3) the copy.
+define run_unroute
+	env UNROUTE_DB=$(abspath $(1)) UNROUTE_NET='$(2)' UNROUTE_OUT=$(abspath $(3)) \
+	  $(PNR_EXE) -exit scripts/unroute_net.tcl
 endef
