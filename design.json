@@ -29,7 +29,8 @@
     "rtl/rebec_prs.sv",
     "rtl/sram_128x64.sv",
     "rtl/sram_256x128.sv",
-    "rtl/sync_cell.sv"
+    "rtl/sync_cell.sv",
+    "rtl/test_mux.sv"
   ],
   "inc": [],
   "clocks": [

@@ -20,6 +20,11 @@ module prs_core_reset (
   end
 
   // Scan test drives reset from the pin
-  assign core_reset = test_mode ? !rst_n_pin : reset_q;
+  test_mux u_bypass (
+    .functional (reset_q),
+    .test       (!rst_n_pin),
+    .test_mode  (test_mode),
+    .y          (core_reset)
+  );
 
 endmodule
