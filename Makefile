@@ -168,7 +168,7 @@ equivalence-bad: $(EQ_NETLIST) $(EQ_REFERENCE)
 cts: $(ORFS_RESULTS)/4_cts.odb
 
 CTS_INPUTS := $(ORFS_RESULTS)/3_place.odb $(SDC_FILE) constraints/$(DESIGN)_scan.sdc flow/config.mk \
-	flow/cts.tcl flow/cts_repair.tcl flow/stage_timing.tcl scripts/clock_report.tcl tools/tools.mk
+	flow/cts.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/stage_timing.tcl scripts/clock_report.tcl tools/tools.mk
 
 $(STAMP_DIR)/cts: $(ORFS_RESULTS)/3_place.def FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(FLOW_HOME))
@@ -220,8 +220,11 @@ $(ORFS_RESULTS)/6_final.gds: $(STAMP_DIR)/final
 	$(call stage_end,final)
 
 # Scan chains of a layout against the stitching record
-SCAN_DEF ?= $(ORFS_RESULTS)/3_place.def
-SCAN_ORDER := $(ORFS_RESULTS)/scan_chains.order
+# Chains are reordered by clock leaf after the tree, so a layout from the
+# tree on takes the record written there.
+SCAN_DEF ?= $(firstword $(wildcard $(ORFS_RESULTS)/6_final.def) $(ORFS_RESULTS)/3_place.def)
+scan_record = $(if $(filter %/3_place.def %/3_place.odb,$(1)),scan_chains,4_cts_scan_chains)
+SCAN_ORDER := $(ORFS_RESULTS)/$(call scan_record,$(SCAN_DEF)).order
 SCAN_CHECK = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(SCAN_DEF) openroad -no_splash -no_init -exit scripts/check_scan.tcl
 
 check-scan: $(SCAN_DEF)
@@ -320,7 +323,8 @@ SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan
 SCAN_SHIFT_NETLIST := $(SCAN_SHIFT_DIR)/stage.v
 CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
 SCAN_SHIFT_ARGS = --netlist $(SCAN_SHIFT_NETLIST) \
-	--record $(SCAN_SHIFT_RESULTS)/scan_chains.json --order $(SCAN_SHIFT_RESULTS)/scan_chains.order \
+	--record $(SCAN_SHIFT_RESULTS)/$(call scan_record,$(SCAN_SHIFT_DB)).json \
+	--order $(SCAN_SHIFT_RESULTS)/$(call scan_record,$(SCAN_SHIFT_DB)).order \
 	--cell-models $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v \
 	--macro-models $(addprefix models/,$(addsuffix .v,$(MACRO_CELLS))) --bench tb/scan_shift_tb.sv
 

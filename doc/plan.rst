@@ -63,8 +63,9 @@ Units
      - AHB-Lite slave, crossing, register file, table ports of the three
        ``fakeram7_128x64``, self-test controller.
 
-SRAMs, clock gates and synchronisers stand behind the wrappers
-``sram_256x128``, ``sram_128x64``, ``clock_gate`` and ``sync_cell``.
+SRAMs, clock gates, synchronisers and the reset bypass stand behind the
+wrappers ``sram_256x128``, ``sram_128x64``, ``clock_gate``, ``sync_cell`` and
+``test_mux``.
 
 Clocks and resets
 -----------------
@@ -97,7 +98,12 @@ register, so the core enters reset on the third ``core_clk`` edge after the
 pin falls and leaves it on the third edge after the pin rises. The input
 registers then take FFT beats from the fourth edge. A pulse shorter than two
 core cycles may be missed. With ``test_mode`` high a multiplexer after the
-distribution register lets the pin drive the reset directly.
+distribution register lets the pin drive the reset directly. The multiplexer
+is built from two library cells (``test_mux``) that layout may not touch, so
+that ``test_mode`` held low cuts the pin's leg in every check. Written as a
+plain conditional, it was merged into an ``OA222`` with a redundant term in
+which the pin stayed live, and the crossing check then saw the raw reset at
+1,217 registers.
 
 ``ahb_hresetn`` is synchronous to ``fab_clk`` and goes straight to the AHB
 slave's flops, so the slave leaves reset on the same edge as the fabric.
@@ -362,7 +368,11 @@ chain takes a west-to-east strip of about 1,894 flops, out along one half and
 back along the other, so that both its ports lie near the south edge; the
 fabric chain has 90 flops. Chains of odd length invert, since the scan flops
 drive only QN, and the stitching writes each chain's order and parity beside
-the database for the shift simulation. Clock gates are
+the database for the shift simulation. Once the clock tree is built, each
+chain keeps its flops but visits them leaf by leaf, in the order in which
+the stitching first reached each leaf, because a hop between two leaves
+often misses hold in shift and a hop within one leaf does not. The tree
+stage writes its own record of the new order. Clock gates are
 ``ICGx1`` cells behind the ``clock_gate`` wrapper with their test enable on
 ``test_se``; synthesis infers more gates for registers with enables.
 

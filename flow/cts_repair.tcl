@@ -68,6 +68,9 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 954 "$sram_name on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
 }
 
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Constraints again
 # The port budgets count from the mean register arrival, which exists only
 # now. The files are read at the top level, as they set global variables.

@@ -1,21 +1,26 @@
 # Clock skew and insertion delay by clock and corner, with the port registers apart
 
-# {pin latency} of the rising-edge registers of a clock at one corner,
-# midway between early and late. Macros and clock gates are left out.
+# Clock arrival at one pin, midway between early and late
+proc pin_latency {pin clock scene} {
+  set head "($clock ^) r "
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    utl::error FLW 971 "no arrival of $clock at [get_full_name $pin] in '$text'"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# {pin latency} of the rising-edge registers of a clock at one corner.
+# Macros and clock gates are left out.
 proc clock_register_latencies {clock scene} {
   set latencies {}
-  set head "($clock ^) r "
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
     if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-      utl::error FLW 971 "no arrival of $clock at [get_full_name $pin] in '$text'"
-    }
-    dict set latencies [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    dict set latencies [get_full_name $pin] [pin_latency $pin $clock $scene]
   }
   return $latencies
 }
@@ -70,6 +75,30 @@ proc write_clock_report {file} {
       }
       lappend lines [format "%-9s %-5s %6d %8.1f %8.1f %8.1f %8.1f   %6d %12.1f" $clock $scene \
         [dict size $latencies] $low $high $mean [expr {$high - $low}] $port_count $offset]
+    }
+  }
+  lappend lines "" "SRAM clock lead on the mean register latency of its clock (ps)"
+  lappend lines [format "%-9s %-5s %6s %8s %8s" clock corner srams min max]
+  foreach clock [lmap item [all_clocks] { get_name $item }] {
+    foreach scene [lmap item [sta::scenes] { $item name }] {
+      set registers [clock_register_latencies $clock $scene]
+      lassign [clock_spread [dict values $registers]] low high mean
+      set leads {}
+      foreach inst [[ord::get_db_block] getInsts] {
+        set clock_pin [$inst findITerm clk]
+        if {![[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+          continue
+        }
+        set pin [get_pins [$inst getName]/clk]
+        if {[lsearch -exact [lmap item [get_property $pin clocks] { get_name $item }] $clock] < 0} {
+          continue
+        }
+        lappend leads [expr {$mean - [pin_latency $pin $clock $scene]}]
+      }
+      if {[llength $leads] > 0} {
+        lappend lines [format "%-9s %-5s %6d %8.1f %8.1f" $clock $scene [llength $leads] \
+          [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+      }
     }
   }
   lappend lines "" "Worst skew between registers joined by a path, uncertainty included"
