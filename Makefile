@@ -57,7 +57,8 @@ define stage_end
 endef
 
 .PHONY: all flow synth floorplan place floorplan-sizes check-floorplan check-floorplan-bad \
-	early equivalence equivalence-bad cts grt route final check-scan check-scan-bad clean FORCE
+	early equivalence equivalence-bad cts grt route final check-route check-route-bad check-scan check-scan-bad \
+	clean FORCE
 
 all: flow
 flow: place
@@ -124,13 +125,15 @@ check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	  echo "check-floorplan-bad: the check failed on the turned buffer, as it must"; \
 	fi
 
-# Early sign-off of the placed design
-early: $(ORFS_RESULTS)/3_place.def
+# Early sign-off of the newest layout, routed or placed
+EARLY_LAYOUT ?= $(firstword $(wildcard $(ORFS_RESULTS)/6_final.odb) $(ORFS_RESULTS)/3_place.def)
+
+early: $(EARLY_LAYOUT)
 	signoff run signoff/$(DESIGN).toml --early $<
 
-# Equivalence of the placed netlist with the RTL
-# The check runs on a copy of the placed netlist without the scan outputs,
-# with test_se and test_mode held low as in normal operation.
+# Equivalence of the newest layout's netlist with the RTL
+# The check runs on a copy of the netlist without the scan outputs, with
+# test_se and test_mode held low as in normal operation.
 EQ_DIR ?= build/eq
 EQ_NETLIST := $(EQ_DIR)/in/netlist.v
 EQ_REFERENCE := $(EQ_DIR)/in/reference.v
@@ -139,7 +142,9 @@ EQ_HELD_INPUTS := test_se=0 test_mode=0
 EQ_REMOVED_OUTPUTS := test_so
 EQ_SCAN_SOURCE := test_si[0]
 
-$(EQ_NETLIST): $(ORFS_RESULTS)/3_place.def flow/write_netlist.tcl
+EQ_DB ?= $(firstword $(wildcard $(ORFS_RESULTS)/6_final.odb) $(ORFS_RESULTS)/3_place.odb)
+
+$(EQ_NETLIST): $(EQ_DB) flow/write_netlist.tcl
 	$(write_equivalence_netlist)
 
 $(EQ_REFERENCE): $(STAMP_DIR)/synth
@@ -218,6 +223,25 @@ $(ORFS_RESULTS)/6_final.gds: $(STAMP_DIR)/final
 	$(call stage_start,final)
 	$(run_layout_final)
 	$(call stage_end,final)
+
+# Routed design against the CI targets: legal macros, connected supplies,
+# every net routed, no router DRC marker, and no negative slack that
+# signoff/pending does not list
+check-route: $(ORFS_RESULTS)/6_final.gds
+	$(call run_route_check,$(ORFS_RESULTS)/6_final.odb)
+
+# The same check on a copy with the wires of pt_valid taken out, which must
+# fail.
+check-route-bad: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(CHECK_DIR)
+	$(call run_unroute,$(ORFS_RESULTS)/6_final.odb,pt_valid,$(CHECK_DIR)/unrouted.odb)
+	@if $(call run_route_check,$(CHECK_DIR)/unrouted.odb) > $(CHECK_DIR)/unrouted.log 2>&1; then \
+	  cat $(CHECK_DIR)/unrouted.log; echo "check-route-bad: the check passed an unrouted net"; exit 1; \
+	elif grep '^FAIL signal routing: .* 1 without wires, such as pt_valid' $(CHECK_DIR)/unrouted.log; then \
+	  echo "check-route-bad: the check failed on the unrouted net, as it must"; \
+	else \
+	  cat $(CHECK_DIR)/unrouted.log; echo "check-route-bad: the check failed for another reason"; exit 1; \
+	fi
 
 # Scan chains of a layout against the stitching record
 # Chains are reordered by clock leaf after the tree, so a layout from the
@@ -351,3 +375,18 @@ scan-shift-bad: scan-shift-netlist
 	else \
 	  tail -n 30 $(SCAN_SHIFT_DIR)/swapped.log; echo "scan-shift-bad: the run failed for another reason"; exit 1; \
 	fi
+
+# Whole sign-off from a clean checkout
+# Every stage is rebuilt as needed up to the GDS, then the sign-off command
+# and the project's own checks run. The own checks run even when sign-off
+# fails, and the target fails when any of them does.
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check-scan scan-shift xcheck vt-share; do \
+	  $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -1,0 +1,134 @@
+# Routed design of rebec_prs against what CI holds it to
+
+set failures 0
+proc result {ok name detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+# Pending rows of sign-off, by key
+set pending_keys {}
+set pending_file [open $::env(CHECK_PENDING)]
+while {[gets $pending_file line] >= 0} {
+  if {[regexp {^(\S+)\s} $line -> key]} {
+    lappend pending_keys $key
+  }
+}
+close $pending_file
+
+proc pending_match {pattern} {
+  global pending_keys
+  foreach key $pending_keys {
+    if {[string match $pattern $key]} {
+      return $key
+    }
+  }
+  return ""
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macros
+set die [$block getDieArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macro_boxes {}
+set macro_faults {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend macro_faults "$name is [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend macro_faults "$name leaves the die"
+  }
+  lassign [$inst getOrigin] origin_x origin_y
+  if {$grid > 0 && ($origin_x % $grid != 0 || $origin_y % $grid != 0)} {
+    lappend macro_faults "$name is off the manufacturing grid"
+  }
+  foreach other $macro_boxes {
+    lassign $other other_name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend macro_faults "$name overlaps $other_name"
+    }
+  }
+  lappend macro_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+result [expr {[llength $macro_boxes] == 19 && [llength $macro_faults] == 0}] "macros" \
+  "[llength $macro_boxes] fixed inside the die on the grid without overlap, 19 wanted[expr {[llength $macro_faults] ? ": [lrange $macro_faults 0 4]" : ""}]"
+
+# Supplies
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result [expr {[llength $open_supplies] == 0}] "supply pins" \
+  "[llength $open_supplies] off a supply net of their kind[expr {[llength $open_supplies] ? ", such as [lrange $open_supplies 0 4]" : ""}]"
+
+# Signal nets
+set unrouted {}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  } else {
+    incr routed
+  }
+}
+result [expr {$routed > 0 && [llength $unrouted] == 0}] "signal routing" \
+  "$routed nets routed, [llength $unrouted] without wires[expr {[llength $unrouted] ? ", such as [lrange $unrouted 0 4]" : ""}]"
+
+# Router DRC
+set drc_file [open $::env(CHECK_DRC)]
+set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
+close $drc_file
+set drc_key [pending_match routing:*]
+result [expr {$markers == 0 || $drc_key ne ""}] "router DRC" \
+  "$markers markers in [file tail $::env(CHECK_DRC)][expr {$drc_key ne "" ? ", pending as $drc_key" : ""}]"
+
+# Slack of the final stage
+set timing_file [open $::env(CHECK_TIMING)]
+set rows 0
+while {[gets $timing_file line] >= 0} {
+  if {![regexp {^(slow|fast)\s+(setup|hold)\s+WNS\s+(-?[0-9.]+)\s+TNS\s+(-?[0-9.]+)\s+failing\s+([0-9]+)$} $line -> corner check wns tns failing]} {
+    continue
+  }
+  incr rows
+  set corner_name [dict get {slow SS fast FF} $corner]
+  set key [pending_match "slack:$check/*/$corner_name"]
+  result [expr {$wns >= 0 || $key ne ""}] "$check slack at $corner_name" \
+    "WNS $wns ps, $failing failing endpoints[expr {$key ne "" ? ", pending as $key" : ""}]"
+}
+close $timing_file
+result [expr {$rows == 4}] "timing report" "$rows of 4 corner and check rows read from [file tail $::env(CHECK_TIMING)]"
+
+if {$failures > 0} {
+  puts "check_route: $failures failed"
+  exit 1
+}
+puts "check_route: all passed"
