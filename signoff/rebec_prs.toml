@@ -2,6 +2,8 @@
 
 include = "signoff/rebec_prs.limits.toml"
 design = "design.json"
+# A flat block of about 130,000 instances: every tool's time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/flow/synth/rebec_prs.v"
@@ -85,6 +87,15 @@ hold = { test_se = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, and the RTL ties the scan outputs low"
+
+# Unread inputs
+# The slave treats SEQ and NONSEQ alike and answers IDLE and BUSY with a
+# zero-wait OKAY, so only ahb_htrans[1] is read.
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite slave: SEQ and NONSEQ transfers are handled alike, and IDLE and BUSY both get a zero-wait OKAY, so only ahb_htrans[1] decides whether a transfer starts"
 
 # Macros
 
