@@ -38,7 +38,13 @@ proc register_leaves {root} {
 }
 
 # SRAMs on the register tree
-# Each SRAM takes the nearest leaf that no other SRAM has taken.
+# Each SRAM takes the nearest leaf that no other SRAM has taken, and gets a
+# clock buffer of its own at its clock pin, driven from that leaf's input.
+# Hung on the leaf itself, an SRAM was clocked up to 76 ps after the
+# registers beside it, because the leaf drove its 25 fF pin through tens of
+# um of thin metal, and its 50 ps hold check then took several hold buffers
+# on every input.
+set sram_clock_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set taken {}
 foreach entry $::sram_clock_pins {
   lassign $entry sram_name root_name
@@ -64,12 +70,29 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 953 "no register leaf of $root_name left for $sram_name"
   }
   lappend taken [$best getName]
-  $clock_pin connect [[$best findITerm Y] getNet]
-  utl::info FLW 954 "$sram_name on [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+  set driver [odb::dbInst_create $block $sram_clock_master clkbuf_sram_[llength $taken]]
+  # Beside the pin, just outside the macro's halo
+  set macro_box [$sram getBBox]
+  set gap [expr {3 * [$block getDbUnitsPerMicron]}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[$macro_box xMin] - $gap}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  }
+  $driver setLocation $buffer_x $pin_y
+  $driver setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block clknet_sram_[llength $taken]]
+  $sram_net setSigType CLOCK
+  [$driver findITerm A] connect [[$best findITerm A] getNet]
+  [$driver findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  utl::info FLW 954 "$sram_name on [$driver getName] from the input of [$best getName], [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
 }
 
 # Scan chains by clock leaf
 source [file join [file dirname [info script]] scan_reorder.tcl]
+
+global_connect
 
 # Constraints again
 # The port budgets count from the mean register arrival, which exists only
