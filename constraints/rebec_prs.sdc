@@ -140,15 +140,26 @@ set_false_path -hold -from [get_ports test_bist_en] ;# asynchronous input, bound
 # core_rst_n is asynchronous at the pin and reaches the core only through the
 # reset synchroniser (u_core_reset.u_sync), so the wire is bounded instead of
 # timed. In shift the bypass carries it to every core register, and the tester
-# drives it in step with the scan clock, so it is a timed input there.
-# Synthesis folds the bypass multiplexer into the reset logic, where case
-# analysis no longer blocks it, so in func the bound also reaches the core
-# reset tree. That tree meets the tighter path from the distribution register
-# anyway.
+# drives it in step with the scan clock, so it is a timed input there. The
+# flow bounds it as in func and checks its hold as in shift, so that layout
+# pads the short wire to the synchroniser for shift.
 if {$prs_mode eq "shift"} {
   set_input_delay {*}$core_arrival -max 3000 [get_ports core_rst_n]
+  set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
+} elseif {$prs_mode eq "flow"} {
+  set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 689.6
   set_input_delay {*}$core_arrival -min 0 [get_ports core_rst_n]
 } else {
   set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] 689.6
   set_false_path -hold -from [get_ports core_rst_n] ;# asynchronous input, bounded by the set_max_delay above
+}
+
+# SRAM hold margin in the flow
+# Hold is repaired on global-route estimates, and the routed wires at the
+# SRAM pins came out up to 8 ps faster than estimated, which left misses of
+# up to 4 ps at their data inputs at FF. The flow's hold uncertainty at the
+# SRAM clock pins is raised by 8 ps. Sign-off keeps 8 ps.
+if {$prs_mode eq "flow"} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+  set_clock_uncertainty -hold 16 $sram_clock_pins
 }
