@@ -274,7 +274,7 @@ FORCE:
 # Kit update on a copy of the platform, and the placed design timed with it
 KIT_DIR ?= build/kit
 KIT_PLATFORM := $(KIT_DIR)/asap7_update
-KIT_DB ?= $(ORFS_RESULTS)/3_place.odb
+KIT_DB ?= $(firstword $(wildcard $(ORFS_RESULTS)/6_final.odb) $(ORFS_RESULTS)/3_place.odb)
 KIT_MARGIN ?= 0
 
 .PHONY: kit-update
@@ -390,3 +390,12 @@ signoff: final
 	  $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Layout picture for the README, drawn from the routed DEF
+PYTHON_EXE ?= python3
+PICTURE ?= doc/images/rebec_prs_routed.png
+
+.PHONY: picture
+picture: $(ORFS_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(ORFS_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(SYNTH_LEFS)) --out $(PICTURE)

@@ -1,4 +1,4 @@
-# Placed-stage setup timing with the installed and the updated kit
+# Timing of a layout with the installed and the updated kit
 
 set_thread_count $::env(KIT_THREADS)
 
@@ -6,7 +6,22 @@ foreach lib $::env(KIT_LIBS) {
   read_liberty $lib
 }
 read_db $::env(KIT_DB)
-read_sdc $::env(KIT_SDC)
+
+# A routed database is timed with the constraints that the flow wrote for
+# it, whose port budgets count from the built tree.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  read_sdc [file rootname $::env(KIT_DB)].sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(KIT_SDC)
+}
 
 set report [open $::env(KIT_REPORT) w]
 proc note {text} {
@@ -19,9 +34,14 @@ note "database: $::env(KIT_DB)"
 set block [ord::get_db_block]
 set instance_count 0
 set counts [dict create]
+# Fill, decap and tap cells carry no logic and are left out of the count.
 foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    continue
+  }
   incr instance_count
-  dict incr counts [[$inst getMaster] getName]
+  dict incr counts $master
 }
 set limit [expr {int(0.04 * $instance_count)}]
 note "instances: $instance_count, 4% limit: $limit"
@@ -49,24 +69,40 @@ foreach cell [lsort [dict keys $counts]] {
   }
 }
 
-# Setup at SS for one RC set
-proc setup_summary {label set_rc} {
+# Slack at SS for one RC set
+# A routed database is extracted with each kit's rules and timed with its
+# clock tree; a placed one takes the placement estimate and ideal clocks.
+note "parasitics: [expr {$routed ? "extracted from the routed wires" : "placement estimate"}]"
+
+proc setup_summary {label set_rc rules} {
   source $set_rc
-  estimate_parasitics -placement
+  if {$::routed} {
+    extract_parasitics -ext_model_file $rules
+    set spef [file join [file dirname $::env(KIT_REPORT)] $label.spef]
+    write_spef $spef
+    read_spef $spef
+  } else {
+    estimate_parasitics -placement
+  }
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set failing [sta::endpoint_violation_count max]
-  note [format "%-9s WNS %8.1f ps  TNS %9.3f ns  failing endpoints %d" $label $worst [expr {$total / 1000.0}] $failing]
-  list $worst $total $failing
+  set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_failing [sta::endpoint_violation_count min]
+  note [format "%-9s setup WNS %8.1f ps  TNS %9.3f ns  failing endpoints %d; hold WNS %8.1f ps  failing endpoints %d" \
+    $label $worst [expr {$total / 1000.0}] $failing $hold_worst $hold_failing]
+  list $worst $total $failing $hold_worst $hold_failing
 }
 
-set before [setup_summary installed $::env(KIT_SET_RC)]
-set after [setup_summary updated $::env(KIT_UPDATED_SET_RC)]
+# Each platform keeps its extraction rules beside its layer RC.
+set before [setup_summary installed $::env(KIT_SET_RC) [file join [file dirname $::env(KIT_SET_RC)] rcx_patterns.rules]]
+set after [setup_summary updated $::env(KIT_UPDATED_SET_RC) \
+  [file join [file dirname $::env(KIT_UPDATED_SET_RC)] rcx_patterns.rules]]
 if {[lindex $before 0] == [lindex $after 0] && [lindex $before 1] == [lindex $after 1]} {
   error "kit_timing: the updated RC changed no slack, so it was not applied"
 }
 
-# Cells on failing paths
+# Cells on failing setup paths
 # Every cell that drives a pin of the worst path to a failing endpoint may
 # have to be sized or buffered. Macros can't be, and banned cells are counted
 # above already. A margin above zero counts the paths that a later stage
@@ -97,6 +133,8 @@ note "endpoints under $margin ps: $path_count"
 set path_total [dict size $path_cells]
 set touched [expr {$banned_total + $path_total}]
 note "cells on their paths, not banned: $path_total"
-note [format "ECO estimate: %d instances (%.2f%% of %d, limit %d)" $touched \
-        [expr {100.0 * $touched / $instance_count}] $instance_count $limit]
+note [format "ECO estimate beyond replacing banned cells: %d instances (%.2f%% of %d, limit %d)" $path_total \
+        [expr {100.0 * $path_total / $instance_count}] $instance_count $limit]
+note [format "ECO estimate with the banned cells: %d instances (%.2f%%)" $touched \
+        [expr {100.0 * $touched / $instance_count}]]
 close $report
