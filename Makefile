@@ -126,7 +126,9 @@ check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	fi
 
 # Early sign-off of the newest layout, routed or placed
-EARLY_LAYOUT ?= $(firstword $(wildcard $(ORFS_RESULTS)/6_final.odb) $(ORFS_RESULTS)/3_place.def)
+# The sign-off command's OpenROAD cannot read the router's database schema,
+# so it takes the DEF.
+EARLY_LAYOUT ?= $(firstword $(wildcard $(ORFS_RESULTS)/6_final.def) $(ORFS_RESULTS)/3_place.def)
 
 early: $(EARLY_LAYOUT)
 	signoff run signoff/$(DESIGN).toml --early $<
