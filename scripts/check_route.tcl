@@ -11,7 +11,7 @@ proc result {ok name detail} {
   }
 }
 
-# Pending rows of sign-off, by key
+# Pending rows of sign-off, by key (NAME:CHECK:ITEM)
 set pending_keys {}
 set pending_file [open $::env(CHECK_PENDING)]
 while {[gets $pending_file line] >= 0} {
@@ -107,7 +107,7 @@ result [expr {$routed > 0 && [llength $unrouted] == 0}] "signal routing" \
 set drc_file [open $::env(CHECK_DRC)]
 set markers [regexp -all -line {^\s*violation type:} [read $drc_file]]
 close $drc_file
-set drc_key [pending_match routing:*]
+set drc_key [pending_match *:routing:*]
 result [expr {$markers == 0 || $drc_key ne ""}] "router DRC" \
   "$markers markers in [file tail $::env(CHECK_DRC)][expr {$drc_key ne "" ? ", pending as $drc_key" : ""}]"
 
@@ -120,7 +120,7 @@ while {[gets $timing_file line] >= 0} {
   }
   incr rows
   set corner_name [dict get {slow SS fast FF} $corner]
-  set key [pending_match "slack:$check/*/$corner_name"]
+  set key [pending_match "*:slack:$check/*/$corner_name"]
   result [expr {$wns >= 0 || $key ne ""}] "$check slack at $corner_name" \
     "WNS $wns ps, $failing failing endpoints[expr {$key ne "" ? ", pending as $key" : ""}]"
 }
