@@ -430,11 +430,19 @@ Clock trees
 
 Each clock gets a tree of LVT buffers, with clock wires estimated on M5 and
 at most 30 ps of skew asked of the tree builder. The macros' clock pins are
-taken off before the tree is built and hung on the nearest register leaf of
-their own channel afterwards, so that a macro and the registers around it see
-the same latency and hold at the macros stays within reach. After the tree
-the constraints are read again with the tree built, so that the port budgets
-count from the mean arrival, and setup and hold are repaired.
+taken off before the tree is built, because the tree builder would put them
+on a macro tree of their own. Afterwards each macro gets a clock buffer
+beside its clock pin, fed from the input of the nearest register leaf of its
+own channel, so that a macro and the registers around it see nearly the same
+latency. A macro hung on the leaf itself came up to 76 ps late, since the
+leaf drove its 25 fF clock pin through tens of um of thin metal. With the
+buffer the macros still arrive 25 to 48 ps after the register mean at SS
+(``runs/first_signoff.rst``), which costs hold padding at their inputs.
+After the tree the constraints are read again with the tree built, so that
+the port budgets count from the mean arrival, and setup and hold are
+repaired. Hold is repaired on estimated wires, and the routed wires at the
+macro pins came out up to 8 ps faster, so the flow's hold uncertainty at
+the macro clock pins is 8 ps above the specified 8 ps.
 
 Ports
 ~~~~~
@@ -527,7 +535,7 @@ to 4 to come nearest 80,000 synthesized cells, so the block is built with
      - 6,767
    * - Whole block, ``LANES`` = 2
      - 78,000
-     - 99,765 cells, 15,494 um2
+     - 99,765 cells, 15,494 um2 (98,549 cells and 19 macros, 15,313 um2 at RTL freeze)
 
 The layout adds taps, the clock tree, scan and hold buffers, and its instance
 count is reported beside the synthesized count in the README.
@@ -540,6 +548,34 @@ side east-west. With 15,957 um2 of cells by their LEF sizes and 23,555 um2 of
 macros this gives 62,718 um2, a core of 306.45 x 204.66 um, and with a margin
 of 2.16 um a die of 310.77 x 208.98 um. These numbers come from the placed
 run in ``runs/placement_timing.rst`` and are fixed at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit f29a995, whose one change made the reset
+bypass a kept test multiplexer after the first whole sign-off run. Any later
+RTL change needs a reason from a report, a review or a failing test. The
+outline fixed with it, for the specification's limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 310.77
+     - 208.98
+     - 64,944.7
+   * - Core
+     - 306.45
+     - 204.66
+     - 62,718.1
+
+The core is 1.50:1 with its long side east-west, and its area is the
+synthesized cells of the first placement (15,957 um2 by LEF size) and the
+23,555 um2 of macros at 63% utilization.
 
 .. code-block:: text
 

@@ -4,8 +4,11 @@ Runs
 Each run that decided something has a record beside this table. All runs are
 at full size on ASAP7. WNS and TNS are setup at SS (0.63 V, 100 C) at the
 last stage reached, with scan flops, clock gates, 5% derate and 21 ps (core)
-or 60 ps (fabric) uncertainty; after placement the clocks are ideal. No run
-has reached detailed routing, so there is no router DRC count yet.
+or 60 ps (fabric) uncertainty; after placement the clocks are ideal. Routed
+runs give the flow's final-stage figures with extracted parasitics, and the
+sign-off figures in their record. Overflow is counted against the global
+router's derated capacity; the router reported free tracks on every such
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +86,24 @@ has reached detailed routing, so there is no router DRC count yet.
      - hold +5.3 (FF); overflow 190 tracks; DRC not run
      - 15,494
      - ``first_route.rst``
+   * - first detailed route
+     - 2
+     - 99,765
+     - GDS, part of a sign-off run
+     - +7.5
+     - 0.0
+     - hold -2.6 (FF); overflow 179 tracks; DRC 0
+     - 15,494
+     - ``first_signoff.rst``
+   * - reset bypass, scan by leaf, SRAM clock buffers
+     - 2
+     - 98,549
+     - GDS, whole sign-off run
+     - +13.2
+     - 0.0
+     - hold +3.0 (FF); overflow 209 tracks; DRC 0
+     - 15,313
+     - ``first_signoff.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -107,5 +128,8 @@ Records
      - Scan stitching, the clock tree, the tables' orientation and the first
        global route with its overflow and hold buffers.
    * - ``kit_update.rst``
-     - The kit update applied by script and the placed design timed with it,
-       with the instances an ECO would touch.
+     - The kit update applied by script and the placed and routed designs
+       timed with it, with the instances an ECO would touch.
+   * - ``first_signoff.rst``
+     - The first detailed routes and whole sign-off run, the reset bypass
+       fix, the scan reorder, the SRAM clock buffers and RTL freeze.

@@ -6,8 +6,9 @@ each inverter, buffer, NAND and NOR in every Vt, and raises the capacitance of
 M2 to M5 by 12%. We applied it with ``scripts/kit_update.py`` to a copy of the
 platform in ``build/kit/asap7_update`` and timed the newest placed database
 (``build/route/orfs/results/asap7/rebec_prs/base/3_place.odb``, SHA-256
-``7878157b5711``) with the placement-stage parasitics of both kits. No routed
-database existed, so only placement parasitics were measured.
+``7878157b5711``) with the placement-stage parasitics of both kits. The
+first routed database was timed later with extracted parasitics, in the
+section Routed database below.
 
 .. code-block:: text
 
@@ -138,10 +139,36 @@ then ``INVx1`` (22,515 instances), ``NOR2x1`` (1,769), ``NAND2x1`` (755),
 26,513 instances, 22.8% of the design and far over the limit. The release
 text must settle this before the figures above are relied on.
 
+Routed database
+---------------
+
+The first routed database that passed the route check (the second design of
+``runs/first_signoff.rst``) was timed with both kits. Each kit's extraction
+rules were applied to the routed wires, the result written to SPEF and read
+back, and the design timed at SS with its propagated tree and the
+constraints that the flow wrote for it.
+
+.. code-block:: text
+
+   make kit-update THREADS=4
+   instances: 124546, 4% limit: 4981
+   installed setup WNS     13.2 ps  TNS     0.000 ns  failing endpoints 0; hold WNS     15.1 ps  failing endpoints 0
+   updated   setup WNS      6.1 ps  TNS     0.000 ns  failing endpoints 0; hold WNS     15.2 ps  failing endpoints 0
+   ECO estimate beyond replacing banned cells: 0 instances (0.00% of 124546, limit 4981)
+   ECO estimate with the banned cells: 9852 instances (7.91%)
+
+Instances count logic, clock, scan and hold cells and the macros, without
+fill, decap and tap cells. The 12% costs 7.1 ps of setup on the routed
+design and leaves no failing endpoint. The banned cells are 9,852 ``BUFx2``
+(463 LVT, 9,079 RVT, 310 SLVT), almost all of them hold buffers. Replacing
+banned cells does not count against the 4%, and nothing else fails, so the
+ECO estimate beyond that is zero at this reading of the release. Under the
+other reading, ``INVx1``, ``NAND2x1``, ``NAND3x1``, ``NOR2x1`` and
+``NOR3x1`` add 25,818 instances. The installed figures equal the flow's own
+final report of this database.
+
 Not measured
 ------------
 
-Routed parasitics, because no routed database existed. The updated rules file
-was written and checked but not used in an extraction. Hold, the fast corner
-and the clock tree database were not timed with the updated kit, and the
-timing effect of replacing the ``BUFx2`` cells by ``BUFx3`` was not measured.
+Hold at FF with the updated kit, because the script loads only the SS
+views, and the timing effect of replacing the ``BUFx2`` cells by ``BUFx3``.
