@@ -5,8 +5,10 @@ The design of the global-route record went on through detailed routing,
 fill and the GDS merge, and the sign-off command was run on it whole. Its
 findings led to one RTL change, two flow changes and two constraint
 changes, and the design was routed again and signed off in full. Both runs
-are at full size, with the flow at 8 threads (detailed routing of the first
-at 10).
+are at full size. The first design was built at 8 threads (detailed routing
+at 10) and the second at 6. CI builds at 8, and the flow's results depend
+on the thread count, so a CI build can differ from the second design by a
+few ps and a few hundred cells.
 
 First routed design
 -------------------
