@@ -4,11 +4,11 @@ First detailed route and whole sign-off
 The design of the global-route record went on through detailed routing,
 fill and the GDS merge, and the sign-off command was run on it whole. Its
 findings led to one RTL change, two flow changes and two constraint
-changes, and the design was routed again and signed off in full. Both runs
-are at full size. The first design was built at 8 threads (detailed routing
-at 10) and the second at 6. CI builds at 8, and the flow's results depend
-on the thread count, so a CI build can differ from the second design in
-slack by a few ps and in its count of hold buffers.
+changes, and the design was routed again and put through a whole sign-off
+run. Both runs are at full size. The first design was built at 8 threads
+(detailed routing at 10) and the second at 6. CI builds at 8, and the
+flow's results depend on the thread count, so a CI build can differ from
+the second design in slack by a few ps and in its count of hold buffers.
 
 First routed design
 -------------------
