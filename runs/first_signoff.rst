@@ -176,8 +176,12 @@ Power on the workload is 179.2 mW. The failures:
   with 66 of 93,972 compare points resting on random cycles.
 - ``drc``: the supply via stacks from the M2 rails and the macros' M4
   stripes to the 1.2 um M9 straps have cut arrays as wide as the straps, so
-  their M7 pads break the deck's 640 nm maximum horizontal width. Limiting a
-  stack to four cut columns is the fix for the next run.
+  their M7 pads break the deck's 640 nm maximum horizontal width. A trial
+  build with at most four cut columns a stack (``add_pdn_connect
+  -max_columns 4``, flow at 4 threads) passed the DRC check alone
+  (``signoff run --only drc``, on 135 of the die's 672 windows that the
+  check draws). It goes into the next run, where its timing and drop are
+  measured too.
 - ``ir``: the three table macros reach the grid through six M4-to-M9 vias
   each and drop 30 to 73 mV on VDD. Standard cells stay at or under 1.7% on
   VDD and 2.4% on VSS, the latter in the edge rows at the die's north and
