@@ -109,21 +109,24 @@ floorplan-sizes: $(SYNTH_DIR)/$(DESIGN).v
 # Floorplan and scan targets of the placed design
 CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CONFIG=flow/config.mk CHECK_PENDING=signoff/pending \
 	FP_SYNTH_CELL_AREA=$(FP_SYNTH_CELL_AREA) FP_UTILIZATION=$(FP_UTILIZATION) \
-	FP_REGION_DENSITY=$(FP_REGION_DENSITY) FP_HALO=$(FP_HALO) FP_WEST_WIDTH=$(FP_WEST_WIDTH)
+	FP_REGION_DENSITY=$(FP_REGION_DENSITY) FP_HALO=$(FP_HALO) FP_WEST_WIDTH=$(FP_WEST_WIDTH) FP_ASPECT=$(FP_ASPECT)
 
 check-floorplan: $(ORFS_RESULTS)/3_place.def
 	$(CHECK_ENV) CHECK_DEF=$< openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
-# The same check on a copy with one buffer turned from its orientation, which
-# must fail.
+# The same check on two broken copies, which must each fail: one buffer turned
+# from its orientation, and the die cut to the earlier 1.487:1 outline.
 check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	@mkdir -p $(CHECK_DIR)
 	sed -E '0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' $< > $(CHECK_DIR)/turned_buffer.def
-	@if $(CHECK_ENV) CHECK_DEF=$(CHECK_DIR)/turned_buffer.def openroad -no_splash -no_init -exit scripts/check_floorplan.tcl; then \
-	  echo "check-floorplan-bad: the check passed a turned buffer"; exit 1; \
-	else \
-	  echo "check-floorplan-bad: the check failed on the turned buffer, as it must"; \
-	fi
+	sed -E 's/^DIEAREA \( 0 0 \) \( [0-9]+ [0-9]+ \) ;/DIEAREA ( 0 0 ) ( 310770 208980 ) ;/' $< > $(CHECK_DIR)/narrow_die.def
+	@for bad in turned_buffer narrow_die; do \
+	  if $(CHECK_ENV) CHECK_DEF=$(CHECK_DIR)/$$bad.def openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/$$bad.log; then \
+	    echo "check-floorplan-bad: the check passed $$bad.def"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(CHECK_DIR)/$$bad.log; \
+	  echo "check-floorplan-bad: the check failed on $$bad.def, as it must"; \
+	done
 
 # Early sign-off of the newest layout, routed or placed
 # The sign-off command's OpenROAD cannot read the router's database schema,

@@ -37,8 +37,14 @@ fp_rows = $(if $(strip $(1)),$(call fp_calc, int(($(1)) / $(FP_ROW_HEIGHT) + 0.9
 
 FP_MACRO_AREA := $(call fp_calc, $(FP_BUFFER_COUNT) * $(FP_BUFFER_WIDTH) * $(FP_BUFFER_HEIGHT) + $(FP_TABLE_COUNT) * $(FP_TABLE_WIDTH) * $(FP_TABLE_HEIGHT))
 FP_CORE_AREA := $(call fp_calc, ($(FP_SYNTH_CELL_AREA) + $(FP_MACRO_AREA)) / $(FP_UTILIZATION))
-FP_CORE_HEIGHT := $(call fp_rows, sqrt($(FP_CORE_AREA) / $(FP_ASPECT)))
-FP_CORE_WIDTH := $(call fp_sites, $(FP_CORE_AREA) / $(FP_CORE_HEIGHT))
+
+# Outline
+# The die, margins included, is exactly 1.5:1. Its width lands on the site
+# grid only for an even number of rows, so the height is the even row count
+# nearest to the core area at that ratio.
+FP_CORE_ROWS := $(call fp_calc, 2 * int((sqrt((2 * $(FP_DIE_MARGIN) * ($(FP_ASPECT) - 1)) ^ 2 + 4 * $(FP_ASPECT) * $(FP_CORE_AREA)) - 2 * $(FP_DIE_MARGIN) * ($(FP_ASPECT) - 1)) / (2 * $(FP_ASPECT)) / $(FP_ROW_HEIGHT) / 2 + 0.5))
+FP_CORE_HEIGHT := $(call fp_calc, $(FP_CORE_ROWS) * $(FP_ROW_HEIGHT))
+FP_CORE_WIDTH := $(call fp_sites, $(FP_ASPECT) * ($(FP_CORE_HEIGHT) + 2 * $(FP_DIE_MARGIN)) - 2 * $(FP_DIE_MARGIN))
 FP_STREET_HEIGHT := $(call fp_calc, $(FP_CORE_HEIGHT) - 2 * $(FP_BUFFER_HEIGHT))
 
 FP_WEST_RULE := $(call fp_calc, ($(FP_WEST_CELL_AREA) * $(FP_PLACEMENT_GROWTH) / $(FP_REGION_DENSITY) + $(FP_TABLE_COUNT) * ($(FP_TABLE_WIDTH) + 2 * $(FP_HALO)) * ($(FP_TABLE_HEIGHT) + $(FP_HALO))) / $(FP_CORE_HEIGHT) + $(FP_HALO))

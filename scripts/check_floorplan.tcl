@@ -64,6 +64,7 @@ set config_file [setting CHECK_CONFIG]
 set halo [setting FP_HALO]
 set density_limit [setting FP_REGION_DENSITY]
 set utilization_target [setting FP_UTILIZATION]
+set aspect_target [setting FP_ASPECT]
 set synth_cell_area [setting FP_SYNTH_CELL_AREA]
 set west_width [setting FP_WEST_WIDTH]
 set tolerance 0.1
@@ -93,6 +94,11 @@ set die_left [expr {[$die xMin] / $dbu}]
 set die_bottom [expr {[$die yMin] / $dbu}]
 set die_right [expr {[$die xMax] / $dbu}]
 set die_top [expr {[$die yMax] / $dbu}]
+
+# Outline
+set die_ratio [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
+result [expr {abs($die_ratio / $aspect_target - 1.0) <= 0.001}] "outline" \
+  [format "die %.3f x %.3f um, %.4f:1, %.3f:1 within 0.1%% wanted" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $die_ratio $aspect_target]
 
 proc box_of {inst} {
   global dbu

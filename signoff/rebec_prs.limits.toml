@@ -96,3 +96,11 @@ max = 4
 figure = "lane_symbol_cycles"
 value = "bench_symbol_cycles * bench_lanes"
 max = 13056
+
+# Outline, fixed at RTL freeze: (cell area + macro area) / 0.63 starting
+# utilization, die 1.5:1 with the long side east-west
+
+[[goal]]
+figure = "die_area_um2"
+min = 64600
+max = 65300
