@@ -432,12 +432,25 @@ Each clock gets a tree of LVT buffers, with clock wires estimated on M5 and
 at most 30 ps of skew asked of the tree builder. The macros' clock pins are
 taken off before the tree is built, because the tree builder would put them
 on a macro tree of their own. Afterwards each macro gets a clock buffer
-beside its clock pin, fed from the input of the nearest register leaf of its
-own channel, so that a macro and the registers around it see nearly the same
-latency. A macro hung on the leaf itself came up to 76 ps late, since the
-leaf drove its 25 fF clock pin through tens of um of thin metal. With the
-buffer the macros still arrive 25 to 48 ps after the register mean at SS
-(``runs/first_signoff.rst``), which costs hold padding at their inputs.
+beside its clock pin, fed from a point of its own channel's tree that
+arrives early enough for the macro to be clocked ahead of the registers
+around it.
+
+The lead is chosen from both sides of the macro. Its inputs have a flat
+50 ps hold check at every corner, and each input comes from one register
+through one multiplexer, about 40 ps at FF. A macro clocked with its
+registers therefore needs hold buffers on nearly every input, and in the
+first routed design, whose macros arrived 25 to 48 ps after the register
+mean at SS, about 5,450 of the 11,841 hold buffers sat there. The same
+input paths use about 200 ps of the 690 ps period at SS, so setup at the
+macro inputs allows a lead of far more than hold needs. At the outputs a
+lead only adds setup slack, and the macro's 218 ps clock-to-output covers
+hold. We aim for a lead of 40 to 80 ps at SS, which keeps about 25 ps or more
+at FF, where every delay is shorter. The lead costs common clock path
+between a register and its macro, so the derate on the part that is not
+shared comes off the gain. The flow reports the lead of every macro against
+the mean register latency of its clock at both corners.
+
 After the tree the constraints are read again with the tree built, so that
 the port budgets count from the mean arrival, and setup and hold are
 repaired. Hold is repaired on estimated wires, and the routed wires at the
@@ -543,11 +556,14 @@ count is reported beside the synthesized count in the README.
 Floorplan
 ---------
 
-The core is (synthesized cell area + macro area) / 0.63, 1.5:1 with the long
-side east-west. With 15,957 um2 of cells by their LEF sizes and 23,555 um2 of
-macros this gives 62,718 um2, a core of 306.45 x 204.66 um, and with a margin
-of 2.16 um a die of 310.77 x 208.98 um. These numbers come from the placed
-run in ``runs/placement_timing.rst`` and are fixed at RTL freeze.
+The die is 1.5:1 with the long side east-west, and the core inside a margin
+of 2.16 um holds the synthesized cell area and the macro area at 63%
+utilization. With 15,957 um2 of cells by their LEF sizes and 23,555 um2 of
+macros the core wants 62,718 um2. The die's width lands on the 54 nm site
+grid only for an even number of 270 nm rows, so the core is the even row
+count nearest to that area at the die's ratio: 754 rows, a core of
+307.53 x 203.58 um (62,607 um2, 63.1%) and a die of 311.85 x 207.90 um,
+exactly 1.5:1. ``make check-floorplan`` holds the die to 1.500 within 0.1%.
 
 RTL freeze
 ~~~~~~~~~~
@@ -565,17 +581,19 @@ outline fixed with it, for the specification's limits:
      - Height (um)
      - Area (um2)
    * - Die
-     - 310.77
-     - 208.98
-     - 64,944.7
+     - 311.85
+     - 207.90
+     - 64,833.6
    * - Core
-     - 306.45
-     - 204.66
-     - 62,718.1
+     - 307.53
+     - 203.58
+     - 62,606.0
 
-The core is 1.50:1 with its long side east-west, and its area is the
-synthesized cells of the first placement (15,957 um2 by LEF size) and the
-23,555 um2 of macros at 63% utilization.
+The die is exactly 1.5:1 with its long side east-west, and the core's area
+is the synthesized cells of the first placement (15,957 um2 by LEF size)
+and the 23,555 um2 of macros at 63.1% utilization. The first outline
+(die 310.77 x 208.98 um) made the core 1.5:1 and left the die at 1.487:1, so
+it was redrawn once, before closure, and the kit-update ECO keeps it.
 
 .. code-block:: text
 
@@ -591,10 +609,10 @@ synthesized cells of the first placement (15,957 um2 by LEF size) and the
 
 The sixteen buffer macros (16.72 x 84 um) stand in eight columns of two,
 flush with the core's north and south edges, which leaves a street of
-36.66 um across the field. Antenna a takes columns 2a and 2a+1, with banks 0
+35.58 um across the field. Antenna a takes columns 2a and 2a+1, with banks 0
 and 1 in the left column and 2 and 3 in the right one, even banks in the
 north row. The two columns of an antenna face each other across a pin channel
-of 20.41 um that holds its accumulator. The north macros are MY (left) and R0
+of 20.57 um that holds its accumulator. The north macros are MY (left) and R0
 (right) and the south ones R180 and MX, so all pins face the channel and the
 read-data pins face the street. The three 128x64 macros (T, M, M above) sit
 on the south edge of the west region near the AHB pins, the first against the
@@ -610,7 +628,7 @@ Each region is sized from its own synthesized cell area to at most 55% of
 its rows at placement, with 1.2 times the synthesized area for scan flops and
 repair. Inside the outline that 63% sets, the rule asks for 39.7 um more
 width than there is, so all regions are narrowed alike: the west region is
-73.60 um wide. At placement the regions came to 0.549 to 0.560. The miss of a
+74.03 um wide. At placement the regions came to 0.549 to 0.560. The miss of a
 few thousandths is listed as open.
 
 Pins follow the interfaces: ``fft_*``, ``core_clk`` and ``core_rst_n`` on the
@@ -624,15 +642,42 @@ Power
 -----
 
 The standard-cell rails are on M1 and M2 as the platform lays them. Pairs of
-VDD and VSS straps on M9 run north-south, three to each antenna's pitch (one
-over the middle of the channel and one over each buffer column), with an
-extra pair over the east strip, and reach the rails through via stacks. M8
-straps run only over the buffer macros, where they tie the pairs together
-above the macros' own M4 supply stripes, and a macro grid joins those stripes
-to M9. Nothing is strapped on M5 to M7, which stay free for signals. Static
-IR drop is limited to 2% per rail at the typical corner with the workload's
-power and 3.5 mW per 256x128 and 1.5 mW per 128x64 macro, fed at the block's
-M9 pins. It is measured once the design is routed.
+VDD and VSS straps on M9, 0.6 um wide and 0.6 um apart, run north-south
+every 4.5 um, twelve pairs to each antenna's pitch with one pair over the
+middle of each channel. Every crossing of a strap with a rail of its own net
+gets a via stack from M2 to M9, and every crossing with a macro's M4 supply
+stripe of its own net a stack from M4 to M9, so each table (16.72 um wide)
+is crossed by three or four pairs and each buffer column by three or four.
+The block is fed at these straps' pins. Nothing is strapped on M3 to M8.
+
+Static IR drop is limited to 2% per rail at the typical corner with the
+workload's power and 3.5 mW per 256x128 and 1.5 mW per 128x64 macro, fed
+at the block's M9 pins. In the first routed design the pairs stood 18 um
+apart, three to each antenna's pitch, and sign-off read 10.46% (VDD) and
+9.14% (VSS) at the tables, which reached M9 through six stacks each because
+M8 straps of the other net covered the rest of their crossings, and up to
+2.4% in rows at a channel's macro edge, 6 to 9 um from a stack of their own
+net. Three things set the pitch:
+
+- The rails are 18 nm wide on M1 and M2, about 28 ohm/um together, so the
+  drop along a rail grows with the square of the distance between stacks.
+  Rows in the channels, next to the accumulators, draw the most.
+- A horizontal M8 over the rows would not help. Its straps are parallel to
+  the rails, so they get no vias to them, and each one blocks the other
+  net's stacks under it. Over the macros the M8 straps of the first grid
+  had the same effect on the M4 stripes, so they are gone.
+- A stack blocks M3, M5 and M7 tracks where it stands. Three cut columns at
+  a 114 nm pitch (about 0.3 um) keep the M7 pad under the deck's 640 nm limit
+  on horizontal width, and with two stacks every 4.5 um about 13% of the
+  vertical tracks are lost, as much as the first grid lost with its 1.2 um
+  stacks every 9 um.
+
+The router's own drop analysis of the first routed design with this grid
+rebuilt on it, at SS with its default activity and the macro powers above,
+gave 2.00% (VDD) and 1.84% (VSS), against 4.3% and 7.3% for the first grid
+on the same design (an estimate, since the SRAM views are typical only; its
+standard-cell power is higher than the workload's). Sign-off measures the
+drop on the routed design.
 
 Kit update
 ----------

@@ -1,4 +1,4 @@
-# Power grid of rebec_prs: rails on M1 and M2, straps on M8 and M9
+# Power grid of rebec_prs: rails on M1 and M2, straps on M9
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -11,16 +11,18 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 
-set strap_width 1.2
-set strap_spacing 1.2
+# M9 straps
+# Pairs stand 4.5 um apart, twelve to each antenna's pitch with one pair over
+# the middle of each channel, so that a rail never runs more than about 2 um
+# to a stack of its own net and every macro is crossed by three or more pairs.
+# The block is fed at these straps' pins, so M8 carries no straps of its own:
+# a horizontal M8 gets no vias to the parallel rails and stripes below it,
+# and over a macro it only blocked the other net's stacks.
+set strap_width 0.6
+set strap_spacing 0.6
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
-
-# Vertical strap pairs
-# Three pairs to each antenna, one over the middle of the channel and one over
-# each buffer column, so that every channel row and every buffer's M4 supply
-# stripes are crossed by both nets.
 set pair_pitch $::env(FP_PAIR_PITCH)
-set m9_pitch [expr {$pair_pitch / 3.0}]
+set m9_pitch [expr {$pair_pitch / 12.0}]
 set channel_middle [expr {$core_left + $::env(FP_WEST_WIDTH) + $pair_pitch - $::env(FP_CHANNEL_WIDTH) / 2.0}]
 set first [expr {$channel_middle - $pair_width / 2.0 - $core_left}]
 set m9_offset [expr {$first - floor($first / $m9_pitch) * $m9_pitch}]
@@ -41,29 +43,20 @@ if {$east_pair} {
     -pitch $m9_pitch -offset $east_offset -number_of_straps 1
 }
 
-# Rails reach M9 through via stacks. M8 stays out of the rows, where its
-# straps would stop the stacks of the other net. Cut pitches keep the V6 and
-# V8 arrays apart as the rule deck wants, which pdngen's defaults do not.
+# Via stacks
+# Three cut columns a stack keep the M7 pads under the deck's 640 nm limit
+# on horizontal width, and the cut pitch keeps the V6 and V8 arrays apart,
+# which pdngen's defaults do not.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 3
 
 # Macros
-# The macros carry their supplies as M4 stripes across their width. On the
-# buffers they run east-west and the M9 pairs cross them. M8 straps over each
-# buffer tie the pairs together, but do not join the stripes below them, since
-# stacks along two parallel stripes would fill whole M5 and M6 tracks.
-define_pdn_grid -name buffers -macro -cells fakeram_256x128 \
-  -voltage_domains CORE -halo [lrepeat 4 $::env(FP_HALO)]
-add_pdn_stripe -grid buffers -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch [expr {2 * $pair_width}] -offset $strap_spacing
-add_pdn_connect -grid buffers -layers {M4 M9} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid buffers -layers {M8 M9} -cut_pitch {0.114 0.114}
-
-# The tables stand like the buffers, with their stripes east-west. The M9
-# pairs of the core grid cross every table (check_floorplan counts the vias).
-define_pdn_grid -name tables -macro -cells fakeram7_128x64 \
-  -voltage_domains CORE -halo [lrepeat 4 $::env(FP_HALO)]
-add_pdn_stripe -grid tables -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch [expr {2 * $pair_width}] -offset $strap_spacing
-add_pdn_connect -grid tables -layers {M4 M9} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid tables -layers {M8 M9} -cut_pitch {0.114 0.114}
+# Buffers and tables carry their supplies as M4 stripes across their width,
+# east-west, and the M9 pairs cross them. Each crossing of a stripe with a
+# strap of its own net gets a stack (check_floorplan counts them on the
+# tables).
+foreach {grid master} {buffers fakeram_256x128 tables fakeram7_128x64} {
+  define_pdn_grid -name $grid -macro -cells $master \
+    -voltage_domains CORE -halo [lrepeat 4 $::env(FP_HALO)]
+  add_pdn_connect -grid $grid -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 3
+}
