@@ -1,7 +1,10 @@
 # Rebec-PRS build
 
 DESIGN := rebec_prs
-THREADS ?= 8
+# The layout's results depend on the thread count, so CI, make signoff and
+# every recorded run build at this one count.
+FLOW_THREADS := 8
+THREADS ?= $(FLOW_THREADS)
 .DEFAULT_GOAL := all
 BUILD_DIR ?= build/flow
 
@@ -384,14 +387,19 @@ scan-shift-bad: scan-shift-netlist
 # Whole sign-off from a clean checkout
 # Every stage is rebuilt as needed up to the GDS, then the sign-off command
 # and the project's own checks run. The own checks run even when sign-off
-# fails, and the target fails when any of them does.
-SIGNOFF_JOBS ?= $(THREADS)
+# fails, and the target fails when any of them does. Six jobs keep the
+# sign-off command's tools inside the machine's memory.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff
-signoff: final
+.PHONY: signoff check-threads
+check-threads:
+	@test "$(THREADS)" = "$(FLOW_THREADS)" || { echo "signoff: the design is signed off as built at $(FLOW_THREADS) threads, not $(THREADS)"; exit 1; }
+
+signoff: check-threads final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check-scan scan-shift xcheck vt-share; do \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	for check in check-floorplan check-scan scan-shift xcheck vt-share; do \
 	  $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
