@@ -396,11 +396,12 @@ signoff: final
 	done; \
 	exit $$status
 
-# Layout picture for the README, drawn from the routed DEF
+# Floorplan picture for the README, drawn from the routed DEF
+# PYTHON_EXE must have KLayout's Python module.
 PYTHON_EXE ?= python3
-PICTURE ?= doc/images/rebec_prs_routed.png
+PICTURE ?= doc/images/rebec_prs_floorplan.png
 
 .PHONY: picture
 picture: $(ORFS_RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(ORFS_RESULTS)/6_final.def \
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(ORFS_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(SYNTH_LEFS)) --out $(PICTURE)
