@@ -5,10 +5,14 @@ design = "design.json"
 # A flat block of about 130,000 instances: every tool's time-out is doubled.
 patience = 2
 
+# The layout folder can point at a saved copy of a routed design.
+[vars]
+layout = "build/flow/orfs/results/asap7/rebec_prs/base"
+
 [files]
 synth = "build/flow/synth/rebec_prs.v"
-def = "build/flow/orfs/results/asap7/rebec_prs/base/6_final.def"
-gds = "build/flow/orfs/results/asap7/rebec_prs/base/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes
 # One constraint file serves every mode and picks its clocks, case analysis
