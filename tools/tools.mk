@@ -58,8 +58,14 @@ endef
 
 define run_layout_place
 	$(ORFS_MAKE) do-place
-	env RESULTS_DIR=$(abspath $(ORFS_RESULTS)) DESIGN_NAME=$(DESIGN) \
-	  $(PNR_EXE) -exit flow/write_def.tcl > $(ORFS_LOGS)/3_6_write_def.log 2>&1
+	$(call write_layout_def,3_place,3_6_write_def)
+endef
+
+# A stage's database as DEF beside it. $(1) is the stage, $(2) the log's name.
+define write_layout_def
+	env RESULTS_DIR=$(abspath $(ORFS_RESULTS)) DEF_STAGE=$(1) \
+	  $(PNR_EXE) -exit flow/write_def.tcl > $(ORFS_LOGS)/$(2).log 2>&1 \
+	  || { tail -n 20 $(ORFS_LOGS)/$(2).log; exit 1; }
 endef
 
 # Equivalence check
