@@ -63,7 +63,7 @@ endef
 all: flow
 flow: place
 synth: $(SYNTH_DIR)/$(DESIGN).v
-floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+floorplan: $(ORFS_RESULTS)/2_floorplan.def
 place: $(ORFS_RESULTS)/3_place.def
 
 # Synthesis
@@ -87,6 +87,9 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(STAMP_DIR)/floorplan
 	$(call stage_start,floorplan)
 	$(run_layout_floorplan)
 	$(call stage_end,floorplan)
+
+$(ORFS_RESULTS)/2_floorplan.def: $(ORFS_RESULTS)/2_floorplan.odb flow/write_def.tcl
+	$(call write_layout_def,2_floorplan,2_5_write_def)
 
 # Placement with setup repair
 PLACE_INPUTS := $(ORFS_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl \

@@ -1,4 +1,4 @@
-# Placed design as DEF
+# A stage's database as DEF
 
-read_db $::env(RESULTS_DIR)/3_place.odb
-write_def $::env(RESULTS_DIR)/3_place.def
+read_db $::env(RESULTS_DIR)/$::env(DEF_STAGE).odb
+write_def $::env(RESULTS_DIR)/$::env(DEF_STAGE).def
