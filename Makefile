@@ -56,7 +56,7 @@ define stage_end
 	@echo "$(1) $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/.$(1)_start) )) s at $(THREADS) threads" >> $(BUILD_DIR)/stage_times.txt
 endef
 
-.PHONY: all flow synth floorplan place floorplan-sizes check-floorplan check-floorplan-bad \
+.PHONY: all flow synth floorplan place floorplan-sizes check-floorplan check-floorplan-bad check-pins check-pins-bad \
 	early equivalence equivalence-bad cts grt route final check-route check-route-bad check-scan check-scan-bad \
 	clean FORCE
 
@@ -78,7 +78,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth
 
 # Floorplan, scan swap, pins and power grid
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILE) flow/config.mk $(FLOORPLAN_SETTINGS) \
-	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl tools/tools.mk
+	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.csv flow/pdn.tcl tools/tools.mk
 
 $(STAMP_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_HOME))
@@ -130,6 +130,27 @@ check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	  grep '^FAIL' $(CHECK_DIR)/$$bad.log; \
 	  echo "check-floorplan-bad: the check failed on $$bad.def, as it must"; \
 	done
+
+# Pins of the newest layout against the pin order
+PIN_ORDER := flow/pin_order.csv
+PIN_DEF ?= $(firstword $(wildcard $(addprefix $(ORFS_RESULTS)/,6_final.def 3_place.def)) $(ORFS_RESULTS)/2_floorplan.def)
+
+check-pins: $(PIN_DEF)
+	python3 scripts/pin_order.py check --order $(PIN_ORDER) --def $<
+
+# The same check against a copy of the pin order with core_clk and
+# core_rst_n exchanged, which must fail on both.
+check-pins-bad: $(PIN_DEF)
+	@mkdir -p $(CHECK_DIR)
+	sed -e 's/^core_clk,/core_rst_n,/;t' -e 's/^core_rst_n,/core_clk,/' $(PIN_ORDER) > $(CHECK_DIR)/swapped_pins.csv
+	@if cmp -s $(PIN_ORDER) $(CHECK_DIR)/swapped_pins.csv; then echo "check-pins-bad: core_clk and core_rst_n not found"; exit 1; fi
+	@if python3 scripts/pin_order.py check --order $(CHECK_DIR)/swapped_pins.csv --def $< > $(CHECK_DIR)/swapped_pins.log 2>&1; then \
+	  cat $(CHECK_DIR)/swapped_pins.log; echo "check-pins-bad: the check passed exchanged pins"; exit 1; \
+	elif [ "$$(grep -c '^FAIL core_\(clk\|rst_n\) is at west M4' $(CHECK_DIR)/swapped_pins.log)" = 2 ]; then \
+	  grep '^FAIL' $(CHECK_DIR)/swapped_pins.log; echo "check-pins-bad: the check failed on the exchanged pins, as it must"; \
+	else \
+	  cat $(CHECK_DIR)/swapped_pins.log; echo "check-pins-bad: the check failed for another reason"; exit 1; \
+	fi
 
 # Early sign-off of the newest layout, routed or placed
 # The sign-off command's OpenROAD cannot read the router's database schema,

@@ -39,6 +39,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER = $(FLOW_DIR)/pin_order.csv
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5

@@ -1,74 +1,121 @@
-# Pin placement of rebec_prs by interface and edge
+# Pin placement of rebec_prs from the pin order file
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set core [$block getCoreArea]
+set die_left [expr {[$die xMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
-set core_left [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-set core_top [expr {[$core yMax] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
 
-set street_bottom [expr {($core_bottom + $core_top - $::env(FP_STREET_HEIGHT)) / 2.0}]
-set street_top [expr {$street_bottom + $::env(FP_STREET_HEIGHT)}]
-set street_middle [expr {($street_bottom + $street_top) / 2.0}]
-
-# Pins stand three tracks apart on M4 (east and west) and M5 (south).
-set horizontal_layer $::env(PIN_LAYER_HORIZONTAL)
-set vertical_layer $::env(PIN_LAYER_VERTICAL)
-set pitch 0.144
-
-proc bus_bits {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_name $port]
+# Read the file
+set handle [open $::env(PIN_ORDER)]
+set rows {}
+set header_read 0
+set line_number 0
+while {[gets $handle line] >= 0} {
+  incr line_number
+  if {[regexp {^\s*(#.*)?$} $line]} {
+    continue
   }
-  return [lsort -dictionary $names]
+  set fields [lmap field [split $line ,] { string trim $field }]
+  if {!$header_read} {
+    if {$fields ne {pin edge order layer position}} {
+      utl::error FLW 981 "$::env(PIN_ORDER):$line_number: columns $fields, expected pin edge order layer position"
+    }
+    set header_read 1
+    continue
+  }
+  if {[llength $fields] != 5} {
+    utl::error FLW 982 "$::env(PIN_ORDER):$line_number: [llength $fields] fields, 5 expected"
+  }
+  lappend rows [linsert $fields end $line_number]
 }
+close $handle
 
-proc on_track {value} {
-  set track 0.048
-  set offset 0.012
-  return [expr {$offset + round(($value - $offset) / $track) * $track}]
+# Every signal port exactly once, on a layer that runs along its edge
+set listed [dict create]
+set orders [dict create]
+foreach row $rows {
+  lassign $row name edge order layer position line_number
+  set where "$::env(PIN_ORDER):$line_number"
+  if {[dict exists $listed $name]} {
+    utl::error FLW 983 "$where: pin $name listed twice"
+  }
+  dict set listed $name $row
+  if {[$block findBTerm $name] eq "NULL"} {
+    utl::error FLW 984 "$where: $name is no port of [$block getName]"
+  }
+  if {$edge ni {west east south north}} {
+    utl::error FLW 985 "$where: edge $edge of $name is none of west, east, south and north"
+  }
+  set routing_layer [$tech findLayer $layer]
+  if {$routing_layer eq "NULL" || [$routing_layer getType] ne "ROUTING"} {
+    utl::error FLW 986 "$where: $layer of $name is no routing layer"
+  }
+  set wanted [expr {$edge in {west east} ? "HORIZONTAL" : "VERTICAL"}]
+  if {[$routing_layer getDirection] ne $wanted} {
+    utl::error FLW 987 "$where: $layer runs [$routing_layer getDirection], and a pin on the $edge edge needs a $wanted layer"
+  }
+  set length [expr {$edge in {west east} ? $die_top - $die_bottom : $die_right - $die_left}]
+  if {![string is double -strict $position] || $position <= 0 || $position >= $length} {
+    utl::error FLW 988 "$where: position $position of $name lies off the $edge edge (0 to $length um)"
+  }
+  if {![string is integer -strict $order]} {
+    utl::error FLW 989 "$where: order $order of $name is no whole number"
+  }
+  dict lappend orders $edge [list $order $position $name]
 }
-
-proc place_column {names x y_start step layer} {
-  set y $y_start
-  foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list $x [on_track $y]] -force_to_die_boundary
-    set y [expr {$y + $step}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+    utl::error FLW 990 "port [$bterm getName] is missing from $::env(PIN_ORDER)"
   }
 }
 
-proc place_row {names y x_start step layer} {
-  set x $x_start
-  foreach name $names {
-    place_pin -pin_name $name -layer $layer -location [list [on_track $x] $y] -force_to_die_boundary
-    set x [expr {$x + $step}]
+# Orders run 1 to n along each edge, positions with them
+dict for {edge entries} $orders {
+  set entries [lsort -integer -index 0 $entries]
+  set expected 1
+  set previous ""
+  foreach entry $entries {
+    lassign $entry order position name
+    if {$order != $expected} {
+      utl::error FLW 991 "orders on the $edge edge skip or repeat at $name (order $order, $expected expected)"
+    }
+    if {$previous ne "" && $position <= [lindex $previous 1]} {
+      utl::error FLW 992 "$name (order $order) does not lie beyond [lindex $previous 2] on the $edge edge"
+    }
+    set previous $entry
+    incr expected
   }
 }
 
-# West edge: FFT input around the street, clock and reset in its middle
-set fft_tags [concat fft_valid [bus_bits fft_frame*] [bus_bits fft_slot*] [bus_bits fft_symbol*] \
-  [bus_bits fft_prb*] [bus_bits fft_sc*]]
-set fft_data [bus_bits fft_data*]
-set west_pins [concat [lrange $fft_data 0 63] $fft_tags core_clk core_rst_n [lrange $fft_data 64 127]]
-set west_start [expr {$street_middle - ([llength $west_pins] - 1) * $pitch / 2.0}]
-place_column $west_pins 0.0 $west_start $pitch $horizontal_layer
+# Place each pin
+foreach row $rows {
+  lassign $row name edge order layer position
+  switch $edge {
+    west  { set location [list $die_left $position] }
+    east  { set location [list $die_right $position] }
+    south { set location [list $position $die_bottom] }
+    north { set location [list $position $die_top] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
 
-# East edge: pass-through above the street, estimate drain below it
-set pass_pins [concat pt_valid pt_puncture [bus_bits pt_frame*] [bus_bits pt_slot*] [bus_bits pt_symbol*] \
-  [bus_bits pt_prb*] [bus_bits pt_sc*] [bus_bits pt_data*]]
-place_column $pass_pins $die_right [expr {$street_top + $pitch}] $pitch $horizontal_layer
-
-set drain_pins [concat est_valid est_last [bus_bits est_resource*] [bus_bits est_antenna*] \
-  [bus_bits est_word*] [bus_bits est_data*]]
-place_column $drain_pins $die_right [expr {$street_bottom - $pitch}] [expr {-$pitch}] $horizontal_layer
-
-# South edge: AHB, interrupt, fabric clock and test under the west region
-set south_pins [concat ahb_hresetn ahb_hsel ahb_htrans\[1\] ahb_htrans\[0\] ahb_hwrite ahb_hready \
-  [bus_bits ahb_hsize*] [bus_bits ahb_haddr*] [bus_bits ahb_hwdata*] fab_clk \
-  ahb_hreadyout ahb_hresp [bus_bits ahb_hrdata*] irq \
-  test_mode test_se test_bist_en test_bist_done test_bist_fail [bus_bits test_si*] [bus_bits test_so*]]
-set south_start [expr {$core_left + ($::env(FP_WEST_WIDTH) - ([llength $south_pins] - 1) * $pitch) / 2.0}]
-place_row $south_pins 0.0 $south_start $pitch $vertical_layer
+# Read each pin back
+# place_pin moves a pin that is off its layer's tracks without failing, so
+# a hand-edited position is caught here rather than in a later check.
+foreach row $rows {
+  lassign $row name edge order layer position line_number
+  set box [[$block findBTerm $name] getBBox]
+  if {$edge in {west east}} {
+    set placed [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  } else {
+    set placed [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  if {abs($placed - $position * $dbu) > 0.5} {
+    utl::error FLW 993 "$::env(PIN_ORDER):$line_number: $name landed at [expr {$placed / $dbu}] um, not at $position um: put it on a $layer track"
+  }
+}
+utl::info FLW 994 "[llength $rows] pins placed as $::env(PIN_ORDER) gives"
