@@ -185,3 +185,40 @@ define run_unroute
 	env UNROUTE_DB=$(abspath $(1)) UNROUTE_NET='$(2)' UNROUTE_OUT=$(abspath $(3)) \
 	  $(PNR_EXE) -exit scripts/unroute_net.tcl
 endef
+
+# Hand-off views
+# The abstract and the netlist come from one session. Each corner's
+# parasitics and timing model, and each mode's constraints, come from a
+# session of their own, since a session with several corners loaded gives
+# every model the slow clock-to-output. $(1) is the corner or the mode.
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+
+define write_handoff_abstract
+	env HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_LEF=$(abspath $(HANDOFF_DIR))/$(DESIGN).lef \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR))/$(DESIGN).v \
+	  $(PNR_EXE) -exit flow/handoff_abstract.tcl > $(HANDOFF_LOGS)/abstract.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/abstract.log; rm -f $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v; exit 1; }
+endef
+
+define write_handoff_spef
+	env HANDOFF_THREADS=$(THREADS) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_RULES=$(abspath $(HANDOFF_RULES_$(1))) \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$(1).spef \
+	  $(PNR_EXE) -exit flow/handoff_spef.tcl > $(HANDOFF_LOGS)/spef_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/spef_$(1).log; rm -f $(HANDOFF_DIR)/$(DESIGN)_$(1).spef; exit 1; }
+endef
+
+define write_handoff_sdc
+	env HANDOFF_THREADS=$(THREADS) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_LIBS="$(call handoff_libs,slow)" \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN)_slow.spef HANDOFF_MODE=$(1) \
+	    HANDOFF_SDC_FILES="$(abspath $(HANDOFF_SDC_FILES))" HANDOFF_SDC=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$(1).sdc \
+	  $(PNR_EXE) -exit flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1).log; rm -f $(HANDOFF_DIR)/$(DESIGN)_$(1).sdc; exit 1; }
+endef
+
+define write_handoff_timing_model
+	env HANDOFF_THREADS=$(THREADS) HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$(1).spef HANDOFF_SDC=$(abspath $(HANDOFF_MODEL_SDC)) \
+	    HANDOFF_LIBRARY=$(DESIGN)_$(1) HANDOFF_CELL=$(DESIGN) HANDOFF_LIB=$(abspath $(HANDOFF_DIR))/$(DESIGN)_$(1).lib \
+	  $(PNR_EXE) -exit flow/handoff_timing_model.tcl > $(HANDOFF_LOGS)/lib_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/lib_$(1).log; rm -f $(HANDOFF_DIR)/$(DESIGN)_$(1).lib; exit 1; }
+endef
