@@ -266,10 +266,11 @@ hash of each file. The views are never committed.
 
 Two databases will be handed off. The frozen design gives the first set of
 views with ``make handoff``. The kit-update ECO database gives the second,
-built with ``HANDOFF_DB`` set to that database and ``HANDOFF_PLATFORM`` set
-to the updated platform copy that ``make kit-update`` writes, so that its
-libraries and extraction rules are those of the new kit. The two sets must not be mixed, and the manifest
-tells them apart.
+built with ``HANDOFF_DB`` set to that database, ``HANDOFF_PLATFORM`` set to
+the updated platform copy that ``make kit-update`` writes, so that its
+libraries and extraction rules are those of the new kit, and
+``HANDOFF_DIR`` set to a folder of its own. The two sets must not be mixed,
+and their manifests tell them apart.
 
 Each view is checked once after it is built, and each check has a case on a
 broken copy that must fail:

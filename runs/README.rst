@@ -133,3 +133,6 @@ Records
    * - ``first_signoff.rst``
      - The first detailed routes and whole sign-off run, the reset bypass
        fix, the scan reorder, the SRAM clock buffers and RTL freeze.
+   * - ``handoff_views.rst``
+     - The pin order file in place of derived pins, and the first hand-off
+       views with their checks.
