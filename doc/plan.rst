@@ -616,9 +616,12 @@ few thousandths is listed as open.
 Pins follow the interfaces: ``fft_*``, ``core_clk`` and ``core_rst_n`` on the
 west edge around the street, ``pt_*`` on the east edge above the street and
 ``est_*`` below it, and ``ahb_*``, ``irq``, ``test_*`` and ``fab_clk`` on the
-south edge under the west region. Pins are on M4 and M5. Signals route on M2
-to M7 (M1 is the cells' own layer), and M1 to M4 are blocked over the macros,
-so long east-west buses cross the field on M6 over them.
+south edge under the west region. Pins are on M4 and M5, three tracks apart.
+The floorplan places them from the pin order file (``flow/pin_order.csv``),
+which was generated once from the derived placement on the current outline and
+is kept by hand since. Signals route on M2 to M7 (M1 is the cells' own layer),
+and M1 to M4 are blocked over the macros, so long east-west buses cross the
+field on M6 over them.
 
 Power
 -----

@@ -67,6 +67,32 @@ files are identical, because the kit has one set of extraction rules. The
 func and bist SDC files are identical too, as the constraints of the two
 modes are.
 
+Views with the updated platform
+-------------------------------
+
+To try the path that the ECO views will take, we built the same database
+once more with ``HANDOFF_PLATFORM`` set to a platform copy made by
+``scripts/kit_update.py`` and ``HANDOFF_DIR`` set to a folder of its own.
+That took 2 min 2 s, and all three checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Installed kit
+     - Updated kit
+   * - LEF, netlist
+     - same hashes
+     - same hashes
+   * - Net capacitance in the slow SPEF (pF)
+     - 160.58
+     - 176.47
+   * - Timing models, SDC
+     - differ
+     - differ
+
+This is not the ECO database, so the figures show only the rules at work.
+
 Not run
 -------
 
