@@ -170,11 +170,10 @@ slack that the block did not leave.
 
 Pins stand on the die edge, on M4 on the west and east edges and on M5 on
 the south edge, three tracks (0.144 um) apart within each group. The north
-edge has no pins.
-The positions are fixed by the block's pin order file, which lists every
-pin with its edge, order, layer and position along the edge, so a pin
-moves only when that file is changed. ``make check-pins`` holds a layout
-to the file.
+edge has no pins. The positions are fixed by the block's pin order file,
+which lists every pin with its edge, order, layer and position along the
+edge, so a pin moves only when that file is changed. ``make check-pins``
+holds a layout to the file.
 
 Power
 -----
