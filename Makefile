@@ -437,3 +437,4 @@ PICTURE ?= doc/images/rebec_prs_floorplan.png
 picture: $(ORFS_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(ORFS_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(SYNTH_LEFS)) --out $(PICTURE)
+include flow/handoff.mk
