@@ -41,7 +41,9 @@ as they are, since they belong to the other layer.
 The lowest drive of a family is read from the cell name (``xp33`` is 0.33)
 among cells that have both a Liberty and a LEF view. The clock inverters
 (``CKINVDC``) and hold buffers (``HB``) are families of their own and stay
-allowed.
+allowed. That reading was settled later the other way (``eco/README.rst``):
+families are taken by function, so both are banned too and the list holds 90
+cells. The design uses neither family, so the counts below stand.
 
 .. list-table::
    :header-rows: 1

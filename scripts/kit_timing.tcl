@@ -62,9 +62,9 @@ foreach cell $banned {
 }
 note "banned instances: $banned_total"
 
-# Lowest drives the flow may use, and the clock and hold families, all kept
+# Lowest drives that the flow may use, all kept
 foreach cell [lsort [dict keys $counts]] {
-  if {[regexp {^(INVx1|NAND2x1|NAND3x1|NOR2x1|NOR3x1|HB1xp67|CKINVDCx5p33)_ASAP7_75t_} $cell]} {
+  if {[regexp {^(INVx1|NAND2x1|NAND3x1|NOR2x1|NOR3x1)_ASAP7_75t_} $cell]} {
     note [format "kept   %-28s %6d" $cell [dict get $counts $cell]]
   }
 }

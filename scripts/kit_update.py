@@ -16,13 +16,20 @@ RAISED_METALS = (2, 3, 4, 5)
 RULE_MODELS = ("OVER", "UNDER", "OVERUNDER", "DIAGUNDER")
 VTS = ("L", "R", "SL", "SRAM")
 SLVT = "SL"
-LOGIC_FAMILIES = ("INV", "BUF", "NAND2", "NAND3", "NAND4", "NAND5", "NOR2", "NOR3", "NOR4", "NOR5")
+# Families that the release names, each of which must be found in every Vt.
+# Any other family whose function is one of these is banned the same way.
+NAMED_FAMILIES = ("INV", "CKINVDC", "BUF", "HB1", "HB2", "HB3", "HB4",
+                  "NAND2", "NAND3", "NAND4", "NAND5", "NOR2", "NOR3", "NOR4", "NOR5")
+BANNED_FUNCTIONS = ("inverter", "buffer", "NAND", "NOR")
 REQUIRED_FLOPS = ("DFFHQNx1", "DFFLQNx1", "DFFASRHQNx1", "SDFHx1", "SDFLx1")
 
-LOGIC_CELL = re.compile(r"^(?P<family>INV|BUF|NAND[2-5]|NOR[2-5])x(?P<whole>\d*)(?:p(?P<fraction>\d+))?f?"
+DRIVE_CELL = re.compile(r"^(?P<family>[A-Z][A-Z0-9]*?)x(?P<whole>\d*)(?:p(?P<fraction>\d+))?f?"
                         r"_ASAP7_75t_(?P<vt>L|R|SL|SRAM)$")
 LIBERTY_CELL = re.compile(r'^\s*cell\s*\(\s*"?([\w.]+)"?\s*\)')
 LIBERTY_FLOP = re.compile(r"^\s*(ff|ff_bank)\s*\(")
+LIBERTY_PIN = re.compile(r'^\s*pin\s*\(\s*"?([\w\[\]]+)"?\s*\)')
+LIBERTY_DIRECTION = re.compile(r"^\s*direction\s*:\s*(\w+)")
+LIBERTY_FUNCTION = re.compile(r'^\s*function\s*:\s*"([^"]*)"')
 LEF_MACRO = re.compile(r"^MACRO\s+(\S+)")
 NUMBER = r"([-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?)"
 
@@ -177,20 +184,140 @@ def open_text(path):
     return open(path, errors="replace")
 
 
+class LibertyCell:
+    def __init__(self):
+        self.flop = False
+        self.inputs = []
+        self.functions = {}
+
+
 def read_liberty_cells(paths):
-    """Return {cell: is_flop} over all Liberty files."""
+    """Return {cell: LibertyCell} over all Liberty files, with the first file's pins."""
     cells = {}
     for path in paths:
         current = None
+        pin = None
         with open_text(path) as handle:
             for line in handle:
                 match = LIBERTY_CELL.match(line)
                 if match:
-                    current = match.group(1)
-                    cells.setdefault(current, False)
-                elif current and LIBERTY_FLOP.match(line):
-                    cells[current] = True
+                    name = match.group(1)
+                    current = None if name in cells and cells[name].inputs else cells.setdefault(name, LibertyCell())
+                    pin = None
+                    continue
+                if current is None:
+                    continue
+                if LIBERTY_FLOP.match(line):
+                    current.flop = True
+                elif match := LIBERTY_PIN.match(line):
+                    pin = match.group(1)
+                elif pin and (match := LIBERTY_DIRECTION.match(line)):
+                    if match.group(1) == "input":
+                        current.inputs.append(pin)
+                elif pin and (match := LIBERTY_FUNCTION.match(line)):
+                    current.functions[pin] = match.group(1)
     return cells
+
+
+# Cell functions
+
+FUNCTION_TOKEN = re.compile(r"\s*(?:(?P<name>[A-Za-z_][\w\[\]]*)|(?P<const>[01])|(?P<op>[!'*&+|^()]))")
+
+
+def evaluate(function, values):
+    """Value of a Liberty function for a dict of input values."""
+    tokens = []
+    position = 0
+    text = function.strip()
+    while position < len(text):
+        match = FUNCTION_TOKEN.match(text, position)
+        if not match:
+            raise KitError(f"cannot read function {function!r}")
+        tokens.append(match.group("name") or match.group("const") or match.group("op"))
+        position = match.end()
+    tokens.append(None)
+    index = 0
+
+    def peek():
+        return tokens[index]
+
+    def take():
+        nonlocal index
+        index += 1
+        return tokens[index - 1]
+
+    # Precedence: ' and ! bind tightest, then AND (*, & or juxtaposition),
+    # then XOR, then OR.
+    def primary():
+        token = take()
+        if token == "!":
+            value = not primary()
+        elif token == "(":
+            value = either()
+            if take() != ")":
+                raise KitError(f"unbalanced function {function!r}")
+        elif token in ("0", "1"):
+            value = token == "1"
+        elif token and token[0].isalpha() or token and token[0] == "_":
+            if token not in values:
+                raise KitError(f"function {function!r} names an unknown pin {token}")
+            value = values[token]
+        else:
+            raise KitError(f"cannot read function {function!r}")
+        while peek() == "'":
+            take()
+            value = not value
+        return value
+
+    def product():
+        value = primary()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            value = primary() and value
+        return value
+
+    def exclusive():
+        value = product()
+        while peek() == "^":
+            take()
+            value = product() != value
+        return value
+
+    def either():
+        value = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            value = exclusive() or value
+        return value
+
+    result = either()
+    if peek() is not None:
+        raise KitError(f"cannot read function {function!r}")
+    return result
+
+
+def function_kind(cell):
+    """Return 'inverter', 'buffer', 'NAND', 'NOR' or None, from the truth table."""
+    if cell.flop or len(cell.functions) != 1 or not cell.inputs or len(cell.inputs) > 8:
+        return None
+    function = next(iter(cell.functions.values()))
+    # Latches and the like read internal state (IQ), which is no input.
+    names = {match.group("name") for match in FUNCTION_TOKEN.finditer(function) if match.group("name")}
+    if not names <= set(cell.inputs):
+        return None
+    table = []
+    for row in range(2 ** len(cell.inputs)):
+        values = {pin: bool(row >> bit & 1) for bit, pin in enumerate(cell.inputs)}
+        table.append(evaluate(function, values))
+    everything = 2 ** len(cell.inputs) - 1
+    if len(cell.inputs) == 1:
+        return {(True, False): "inverter", (False, True): "buffer"}.get(tuple(table))
+    if table == [row != everything for row in range(everything + 1)]:
+        return "NAND"
+    if table == [row == 0 for row in range(everything + 1)]:
+        return "NOR"
+    return None
 
 
 def read_lef_macros(paths):
@@ -211,27 +338,38 @@ def drive_strength(match):
 
 
 def banned_cells(liberty, lef):
-    """Return (logic cells by family and Vt, SLVT flops, LEF-only SLVT flops)."""
+    """Return (lowest drives by family and Vt, SLVT flops, LEF-only SLVT flops).
+
+    A family is the name stem before the drive (INV, CKINVDC, NAND2, HB1),
+    taken in when its Liberty function is an inverter, a buffer, a NAND or a
+    NOR of all its inputs.
+    """
     both = {cell for cell in liberty if cell in lef}
-    lowest = {}
+    drives = {}
+    kinds = {}
     for cell in both:
-        match = LOGIC_CELL.match(cell)
+        match = DRIVE_CELL.match(cell)
         if not match:
             continue
-        key = (match.group("family"), match.group("vt"))
-        strength = drive_strength(match)
-        if key not in lowest or strength < lowest[key][0]:
-            lowest[key] = (strength, [cell])
-        elif strength == lowest[key][0]:
-            lowest[key][1].append(cell)
+        kind = function_kind(liberty[cell])
+        if kind not in BANNED_FUNCTIONS:
+            continue
+        family = match.group("family")
+        kind_name = kind if kind in ("inverter", "buffer") else f"{kind}{len(liberty[cell].inputs)}"
+        if kinds.setdefault(family, kind_name) != kind_name:
+            raise KitError(f"cells: family {family} mixes {kinds[family]} and {kind_name} ({cell})")
+        drives.setdefault((family, match.group("vt")), []).append((drive_strength(match), cell))
 
-    missing = [f"{family} ({vt})" for family in LOGIC_FAMILIES for vt in VTS if (family, vt) not in lowest]
+    missing = [f"{family} ({vt})" for family in NAMED_FAMILIES for vt in VTS if (family, vt) not in drives]
     if missing:
         raise KitError("cells: no cell in both Liberty and LEF for " + ", ".join(missing))
-    logic = {key: sorted(cells) for key, (strength, cells) in lowest.items()}
+    logic = {}
+    for key, cells in drives.items():
+        lowest = min(strength for strength, _ in cells)
+        logic[key] = sorted(cell for strength, cell in cells if strength == lowest)
 
     suffix = "_ASAP7_75t_" + SLVT
-    flops = sorted(cell for cell in both if cell.endswith(suffix) and liberty[cell])
+    flops = sorted(cell for cell in both if cell.endswith(suffix) and liberty[cell].flop)
     missing = [name + suffix for name in REQUIRED_FLOPS if name + suffix not in flops]
     if missing:
         raise KitError("cells: SLVT flip-flops not found: " + ", ".join(missing))
@@ -240,6 +378,18 @@ def banned_cells(liberty, lef):
     # SLVT views named as flops (DF...) are banned by name.
     lef_only = sorted(cell for cell in lef - set(liberty) if cell.endswith(suffix) and cell.startswith("DF"))
     return logic, flops, lef_only
+
+
+def family_functions(liberty, lef):
+    """Return {family: function name} of the families that banned_cells takes in."""
+    families = {}
+    for cell in liberty:
+        match = DRIVE_CELL.match(cell)
+        if cell in lef and match:
+            kind = function_kind(liberty[cell])
+            if kind in BANNED_FUNCTIONS:
+                families[match.group("family")] = kind
+    return families
 
 
 # Platform copy
@@ -314,9 +464,9 @@ def apply_release(source, target):
                         f"({count['nonzero']} not zero), models {' '.join(sorted(count['models']))}")
     manifest.append("")
     manifest.append(f"Banned cells: {len(banned)}")
-    for family in LOGIC_FAMILIES:
-        names = [cell for vt in VTS for cell in logic[(family, vt)]]
-        manifest.append(f"  lowest {family:5s} {' '.join(names)}")
+    for family in sorted({family for family, _ in logic}):
+        names = [cell for vt in VTS for cell in logic.get((family, vt), [])]
+        manifest.append(f"  lowest {family:7s} {' '.join(names)}")
     manifest.append(f"  SLVT flip-flops ({len(flops)}): {' '.join(flops)}")
     manifest.append(f"  SLVT flip-flops in LEF only ({len(lef_only)}): {' '.join(lef_only)}")
     (target / "kit_update.manifest").write_text("\n".join(manifest) + "\n")

@@ -2,6 +2,7 @@
 
 import gzip
 import os
+import re
 import sys
 import tempfile
 import unittest
@@ -42,13 +43,46 @@ def rules(metals):
     return text + "END DensityModel 0\n"
 
 
+# Family, drives and Liberty function of the small platform's logic cells.
+# AND2 is neither inverter, buffer, NAND nor NOR and must stay allowed.
+FAMILIES = {
+    "INV": (("xp33", "x1", "x2"), "(!A)"),
+    "CKINVDC": (("x5p33", "x8", "x11"), "(!A)"),
+    "BUF": (("x2", "x3", "x4"), "A"),
+    "HB1": (("xp67",), "A"),
+    "HB2": (("xp67",), "A"),
+    "HB3": (("xp67",), "A"),
+    "HB4": (("xp67",), "A"),
+    "NAND2": (("xp33", "x1", "x2"), "(!A) + (!B)"),
+    "NAND3": (("xp33", "x1", "x2"), "(!A) + (!B) + (!C)"),
+    "NAND4": (("xp25", "xp75"), "(!A) + (!B) + (!C) + (!D)"),
+    "NAND5": (("xp2",), "(!A) + (!B) + (!C) + (!D) + (!E)"),
+    "NOR2": (("xp33", "x1", "x2"), "(!A * !B)"),
+    "NOR3": (("xp33", "x1", "x2"), "(!A * !B * !C)"),
+    "NOR4": (("xp25", "xp75"), "(!A * !B * !C * !D)"),
+    "NOR5": (("xp2", "xp33"), "!(A + B + C + D + E)"),
+    "AND2": (("x2", "x4"), "(A * B)"),
+}
+PINS = "ABCDE"
+
+
 def cell_names():
     names = []
     for vt in kit_update.VTS:
-        for family in kit_update.LOGIC_FAMILIES:
-            for drive in ("xp33", "x1", "x2"):
+        for family, (drives, _) in FAMILIES.items():
+            for drive in drives:
                 names.append(f"{family}{drive}_ASAP7_75t_{vt}")
     return names
+
+
+def liberty_cell(name):
+    family = kit_update.DRIVE_CELL.match(name).group("family")
+    function = FAMILIES[family][1]
+    pins = [pin for pin in PINS if pin in function]
+    text = f"  cell ({name}) {{\n    area : 1;\n    pin (Y) {{\n      direction : output;\n"
+    text += f'      function : "{function}";\n    }}\n'
+    text += "".join(f"    pin ({pin}) {{\n      direction : input;\n    }}\n" for pin in pins)
+    return text + "  }\n"
 
 
 FLOPS = [name + "_ASAP7_75t_SL" for name in kit_update.REQUIRED_FLOPS]
@@ -63,9 +97,10 @@ def make_platform(root, rules_text=None, set_rc=SET_RC, drop_cell=None):
 
     logic = [name for name in cell_names() if name != drop_cell]
     liberty = "library (small) {\n"
-    liberty += "".join(f"  cell ({name}) {{\n    area : 1;\n  }}\n" for name in logic)
+    liberty += "".join(liberty_cell(name) for name in logic)
     liberty += "".join(f"  cell ({name}) {{\n    ff (IQN,IQNN) {{\n    }}\n  }}\n" for name in FLOPS)
-    liberty += "  cell (DHLx1_ASAP7_75t_SL) {\n    latch (IQ,IQN) {\n    }\n  }\n}\n"
+    liberty += "  cell (DHLx1_ASAP7_75t_SL) {\n    latch (IQ,IQN) {\n    }\n"
+    liberty += '    pin (Q) {\n      direction : output;\n      function : "IQ";\n    }\n  }\n}\n'
     with gzip.open(platform / "lib" / "NLDM" / "small_SS_nldm_1.lib.gz", "wt") as handle:
         handle.write(liberty)
     macros = logic + FLOPS + ["DHLx1_ASAP7_75t_SL", "DFHV2Xx1_ASAP7_75t_SL"]
@@ -106,13 +141,28 @@ class SmallPlatform(unittest.TestCase):
 
         banned = (target / "dont_use.txt").read_text().split()
         self.assertIn("INVxp33_ASAP7_75t_SRAM", banned)
-        self.assertIn("NOR5xp33_ASAP7_75t_L", banned)
+        self.assertIn("NOR5xp2_ASAP7_75t_L", banned)
+        self.assertNotIn("NOR5xp33_ASAP7_75t_L", banned)
         self.assertNotIn("INVx1_ASAP7_75t_L", banned)
         self.assertIn("SDFHx1_ASAP7_75t_SL", banned)
         self.assertIn("DFHV2Xx1_ASAP7_75t_SL", banned)
         self.assertNotIn("DHLx1_ASAP7_75t_SL", banned)
-        self.assertEqual(len(banned), 40 + len(FLOPS) + 1)
         self.assertTrue((target / "dont_use.mk").read_text().startswith("KIT_DONT_USE = "))
+
+    def test_clock_inverters_and_hold_buffers_banned(self):
+        source = make_platform(self.root)
+        target = self.root / "copy"
+        kit_update.apply_release(source, target)
+        banned = (target / "dont_use.txt").read_text().split()
+        for vt in kit_update.VTS:
+            self.assertIn(f"CKINVDCx5p33_ASAP7_75t_{vt}", banned)
+            self.assertNotIn(f"CKINVDCx8_ASAP7_75t_{vt}", banned)
+            for stages in range(1, 5):
+                self.assertIn(f"HB{stages}xp67_ASAP7_75t_{vt}", banned)
+            self.assertNotIn(f"AND2x2_ASAP7_75t_{vt}", banned)
+        # The lowest drive of 15 families in four Vts, the SLVT flops and the
+        # flop that has a LEF view only
+        self.assertEqual(len(banned), 15 * 4 + len(FLOPS) + 1)
 
     def test_rules_without_metal_3_fail(self):
         source = make_platform(self.root, rules_text=rules([1, 2, 4, 5, 6]))
@@ -146,6 +196,30 @@ class SmallPlatform(unittest.TestCase):
         with self.assertRaisesRegex(kit_update.KitError, r"NAND4 \(R\)"):
             kit_update.apply_release(source, self.root / "copy")
 
+    def test_family_by_function(self):
+        cell = kit_update.LibertyCell()
+        cell.inputs = ["A", "B", "C"]
+        for function, kind in (("(!A) + (!B) + (!C)", "NAND"), ("!(A B C)", "NAND"), ("(!A * !B * !C)", "NOR"),
+                               ("(A+B+C)'", "NOR"), ("!(A ^ B ^ C)", None), ("(A * B) + C", None)):
+            cell.functions = {"Y": function}
+            self.assertEqual(kit_update.function_kind(cell), kind, function)
+        cell.inputs = ["A"]
+        for function, kind in (("(!A)", "inverter"), ("A", "buffer"), ("A''", "buffer"), ("IQ", None)):
+            cell.functions = {"Y": function}
+            self.assertEqual(kit_update.function_kind(cell), kind, function)
+
+    def test_clock_inverter_of_other_function_fails(self):
+        source = make_platform(self.root)
+        liberty = source / "lib" / "NLDM" / "small_SS_nldm_1.lib.gz"
+        with gzip.open(liberty, "rt") as handle:
+            text = handle.read()
+        text, count = re.subn(r'(cell \(CKINVDC\w+\) \{[^}]*function : ")\(!A\)"', r'\1(!A) * 0"', text)
+        self.assertEqual(count, 3 * len(kit_update.VTS))
+        with gzip.open(liberty, "wt") as handle:
+            handle.write(text)
+        with self.assertRaisesRegex(kit_update.KitError, r"no cell in both Liberty and LEF for CKINVDC \(L\)"):
+            kit_update.apply_release(source, self.root / "copy")
+
     def test_copy_inside_platform_refused(self):
         source = make_platform(self.root)
         with self.assertRaisesRegex(kit_update.KitError, "outside the installed platform"):
@@ -165,6 +239,20 @@ class InstalledPlatform(unittest.TestCase):
         new, counts = kit_update.update_rules(old)
         kit_update.verify_rules(old, new)
         self.assertEqual(sorted(counts), [2, 3, 4, 5])
+
+    def test_banned_cells(self):
+        liberty = kit_update.read_liberty_cells(sorted(p for p in (self.platform / "lib" / "NLDM").glob("*")
+                                                       if "_nldm_" in p.name))
+        lef = kit_update.read_lef_macros(sorted((self.platform / "lef").glob("*.lef")))
+        logic, flops, lef_only = kit_update.banned_cells(liberty, lef)
+        lowest = {family: cells[0].split("_")[0] for (family, vt), cells in logic.items() if vt == "R"}
+        self.assertEqual(lowest, {
+            "INV": "INVxp33", "CKINVDC": "CKINVDCx5p33", "BUF": "BUFx2",
+            "HB1": "HB1xp67", "HB2": "HB2xp67", "HB3": "HB3xp67", "HB4": "HB4xp67",
+            "NAND2": "NAND2xp33", "NAND3": "NAND3xp33", "NAND4": "NAND4xp25", "NAND5": "NAND5xp2",
+            "NOR2": "NOR2xp33", "NOR3": "NOR3xp33", "NOR4": "NOR4xp25", "NOR5": "NOR5xp2"})
+        self.assertEqual(len(flops), 26)
+        self.assertEqual(len(lef_only), 4)
 
     def test_rules_without_metal_3_fail(self):
         old = (self.platform / "rcx_patterns.rules").read_text()
