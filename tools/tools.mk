@@ -179,3 +179,26 @@ define run_unroute
 	env UNROUTE_DB=$(abspath $(1)) UNROUTE_NET='$(2)' UNROUTE_OUT=$(abspath $(3)) \
 	  $(PNR_EXE) -exit scripts/unroute_net.tcl
 endef
+
+# Kit update ECO
+# $(1) is the step's settings as environment assignments, $(2) its script and
+# $(3) its log.
+define run_eco_step
+	env $(1) $(PNR_EXE) -no_splash -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+	@grep -E '^ECO |^(slow|fast) +(setup|hold) ' $(3)
+endef
+
+# The flow's own target merges the ECO's DEF into the GDS with KLayout, in the
+# ECO's folder.
+define run_eco_gds
+	$(ORFS_MAKE) RESULTS_DIR=$(abspath $(1)) OBJECTS_DIR=$(abspath $(1))/objects \
+	  LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports do-gds
+endef
+
+# ECO database against the CI targets of a routed design. $(1) is the
+# database and $(2) the folder of its router and timing reports.
+define run_eco_route_check
+	env CHECK_DB=$(abspath $(1)) CHECK_DRC=$(abspath $(2))/4_final_drc.rpt \
+	    CHECK_TIMING=$(abspath $(2))/4_final_timing.rpt CHECK_PENDING=signoff/pending \
+	  $(PNR_EXE) -exit scripts/check_route.tcl
+endef
