@@ -184,13 +184,15 @@ endef
 # $(1) is the step's settings as environment assignments, $(2) its script and
 # $(3) its log.
 define run_eco_step
-	env $(1) $(PNR_EXE) -no_splash -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+	@echo "$(notdir $(PNR_EXE)) $(2) > $(3)"
+	@env $(1) $(PNR_EXE) -no_splash -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 	@grep -E '^ECO |^(slow|fast) +(setup|hold) ' $(3)
 endef
 
 # The flow's own target merges the ECO's DEF into the GDS with KLayout, in the
 # ECO's folder.
 define run_eco_gds
+	mkdir -p $(1)/logs $(1)/objects $(1)/reports
 	$(ORFS_MAKE) RESULTS_DIR=$(abspath $(1)) OBJECTS_DIR=$(abspath $(1))/objects \
 	  LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports do-gds
 endef
