@@ -1,0 +1,113 @@
+# Kit update ECO, included by the top Makefile after tools/tools.mk
+
+ECO_DIR ?= build/eco
+ECO_FROZEN_DB ?= $(ORFS_RESULTS)/6_final.odb
+ECO_FROZEN_DEF ?= $(basename $(ECO_FROZEN_DB)).def
+ECO_FROZEN_SDC ?= $(basename $(ECO_FROZEN_DB)).sdc
+ECO_KIT ?= build/kit/asap7_update
+ECO_THREADS ?= $(THREADS)
+ECO_STAMPS := $(ECO_DIR)/stamps
+
+# Repair aims and limits
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_CHANGE_LIMIT ?= 4
+ECO_VT_LIMIT ?= 25
+
+# Libraries of both corners, read from the updated copy
+ECO_SLOW_LIBS = $(patsubst $(PLATFORM_DIR)/%,$(abspath $(ECO_KIT))/%,$(SYNTH_LIBS) $(MACRO_LIBS))
+ECO_FAST_LIBS = $(subst _SS_,_FF_,$(ECO_SLOW_LIBS))
+
+# The flow's own cells barred from use (flow/config.mk), kept on top of the
+# release's list
+ECO_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* \
+	$(foreach vt,R SL,DFF*_ASAP7_75t_$(vt) SDF*_ASAP7_75t_$(vt) DHL*_ASAP7_75t_$(vt) DLL*_ASAP7_75t_$(vt) ICG*_ASAP7_75t_$(vt))
+ECO_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+ECO_ENV = ECO_THREADS=$(ECO_THREADS) ECO_DIR=$(abspath $(ECO_DIR)) ECO_KIT=$(abspath $(ECO_KIT)) \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_SDC=$(abspath $(ECO_FROZEN_SDC)) \
+	ECO_FLOW_DONT_USE="$(ECO_FLOW_DONT_USE)" ECO_MIN_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+	ECO_MAX_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) ECO_MIN_CLOCK_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER)
+ECO_COMMON := eco/load.tcl flow/stage_timing.tcl tools/tools.mk
+ECO_SETTINGS = $(ECO_SLOW_LIBS) $(ECO_FAST_LIBS) $(ECO_FLOW_DONT_USE)
+
+define eco_step_time
+	@echo "$(1) $$(( $$(date +%s) - $$(cat $(ECO_DIR)/.$(1)_start) )) s at $(ECO_THREADS) threads" >> $(ECO_DIR)/step_times.txt
+endef
+
+.PHONY: eco eco-kit
+
+eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/changes.csv
+eco-kit: $(ECO_KIT)/dont_use.txt
+
+# Updated kit copy and the replacement of each banned cell
+$(ECO_STAMPS)/kit: FORCE
+	@mkdir -p $(@D)
+	$(call content_stamp,scripts/kit_update.py $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules,$(PLATFORM_DIR) $(ECO_KIT))
+
+$(ECO_KIT)/dont_use.txt: $(ECO_STAMPS)/kit
+	python3 scripts/kit_update.py --source $(PLATFORM_DIR) --target $(ECO_KIT) > $(ECO_DIR)/kit_update.log
+
+$(ECO_DIR)/replacements.tsv: $(ECO_KIT)/dont_use.txt eco/replacements.py
+	python3 eco/replacements.py --kit $(ECO_KIT) --out $@
+
+# Step 1: banned cells swapped, their nets routed again
+$(ECO_STAMPS)/swap: $(ECO_DIR)/replacements.tsv FORCE
+	@mkdir -p $(@D)
+	$(call content_stamp,$(ECO_FROZEN_DB) $(ECO_FROZEN_SDC) $< $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules \
+	  eco/swap.tcl $(ECO_COMMON),$(ECO_SETTINGS))
+
+$(ECO_DIR)/1_swap.odb: $(ECO_STAMPS)/swap
+	@date +%s > $(ECO_DIR)/.swap_start
+	$(call run_eco_step,$(ECO_ENV) ECO_IN_DB=$(abspath $(ECO_FROZEN_DB)) \
+	  ECO_REPLACEMENTS=$(abspath $(ECO_DIR)/replacements.tsv),eco/swap.tcl,$(ECO_DIR)/1_swap.log)
+	$(call eco_step_time,swap)
+
+# Steps 2 and 3: setup repair at SS, then hold repair at SS and FF
+$(ECO_STAMPS)/setup: $(ECO_DIR)/1_swap.odb FORCE
+	@mkdir -p $(@D)
+	$(call content_stamp,$< $(ECO_DIR)/1_swap.spef eco/repair.tcl $(ECO_COMMON),$(ECO_SETTINGS) $(ECO_SETUP_MARGIN))
+
+$(ECO_DIR)/2_setup.odb: $(ECO_STAMPS)/setup
+	@date +%s > $(ECO_DIR)/.setup_start
+	$(call run_eco_step,$(ECO_ENV) ECO_IN_DB=$(abspath $(ECO_DIR)/1_swap.odb) ECO_IN_SPEF=$(abspath $(ECO_DIR)/1_swap.spef) \
+	  ECO_REPAIR=setup ECO_STAGE=2_setup ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN),eco/repair.tcl,$(ECO_DIR)/2_setup.log)
+	$(call eco_step_time,setup)
+
+$(ECO_STAMPS)/hold: $(ECO_DIR)/2_setup.odb FORCE
+	@mkdir -p $(@D)
+	$(call content_stamp,$< $(ECO_DIR)/2_setup.spef eco/repair.tcl $(ECO_COMMON),$(ECO_SETTINGS) $(ECO_HOLD_MARGIN))
+
+$(ECO_DIR)/3_hold.odb: $(ECO_STAMPS)/hold
+	@date +%s > $(ECO_DIR)/.hold_start
+	$(call run_eco_step,$(ECO_ENV) ECO_IN_DB=$(abspath $(ECO_DIR)/2_setup.odb) ECO_IN_SPEF=$(abspath $(ECO_DIR)/2_setup.spef) \
+	  ECO_REPAIR=hold ECO_STAGE=3_hold ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN),eco/repair.tcl,$(ECO_DIR)/3_hold.log)
+	$(call eco_step_time,hold)
+
+# Step 4: fill, router check, timing, DEF and GDS
+$(ECO_STAMPS)/final: $(ECO_DIR)/3_hold.odb FORCE
+	@mkdir -p $(@D)
+	$(call content_stamp,$< eco/final.tcl $(ECO_COMMON),$(ECO_SETTINGS) $(ECO_FILL_CELLS))
+
+$(ECO_DIR)/4_final.odb: $(ECO_STAMPS)/final
+	@date +%s > $(ECO_DIR)/.final_start
+	$(call run_eco_step,$(ECO_ENV) ECO_IN_DB=$(abspath $(ECO_DIR)/3_hold.odb) ECO_FILL_CELLS="$(ECO_FILL_CELLS)", \
+	  eco/final.tcl,$(ECO_DIR)/4_final.log)
+	$(call eco_step_time,final)
+
+$(ECO_DIR)/6_final.def: $(ECO_DIR)/4_final.odb
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/4_final.odb
+	@date +%s > $(ECO_DIR)/.gds_start
+	$(call run_eco_gds,$(ECO_DIR)) > $(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; exit 1; }
+	@test -s $@ || { echo "no GDS written to $@"; exit 1; }
+	$(call eco_step_time,gds)
+
+# Change list
+ECO_CELL_LISTS := frozen:0_frozen swap:1_swap setup:2_setup hold:3_hold final:4_final
+
+$(ECO_DIR)/changes.csv: $(ECO_DIR)/4_final.odb eco/changes.py
+	python3 eco/changes.py --replacements $(ECO_DIR)/replacements.tsv \
+	  $(foreach entry,$(ECO_CELL_LISTS),--step $(word 1,$(subst :, ,$(entry))) $(ECO_DIR)/$(word 2,$(subst :, ,$(entry))).cells) \
+	  --out $@
