@@ -36,7 +36,8 @@ define eco_step_time
 	@echo "$(1) $$(( $$(date +%s) - $$(cat $(ECO_DIR)/.$(1)_start) )) s at $(ECO_THREADS) threads" >> $(ECO_DIR)/step_times.txt
 endef
 
-.PHONY: eco eco-kit
+.PHONY: eco eco-kit check-eco check-eco-banned check-eco-banned-bad check-eco-changes check-eco-changes-bad \
+	check-eco-fixed check-eco-fixed-bad check-eco-vt-share check-eco-vt-share-bad check-eco-route
 
 eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/changes.csv
 eco-kit: $(ECO_KIT)/dont_use.txt
@@ -111,3 +112,71 @@ $(ECO_DIR)/changes.csv: $(ECO_DIR)/4_final.odb eco/changes.py
 	python3 eco/changes.py --replacements $(ECO_DIR)/replacements.tsv \
 	  $(foreach entry,$(ECO_CELL_LISTS),--step $(word 1,$(subst :, ,$(entry))) $(ECO_DIR)/$(word 2,$(subst :, ,$(entry))).cells) \
 	  --out $@
+
+# Own checks of the ECO database
+# Each compares the ECO's DEF with the frozen DEF or the updated kit, and its
+# -bad twin runs it on a broken copy, on which it must fail.
+ECO_DEF ?= $(ECO_DIR)/6_final.def
+ECO_CHECK_DIR := $(ECO_DIR)/checks
+
+# $(1) is the target, $(2) the command, $(3) the line that the failure must print
+define eco_must_fail
+	@mkdir -p $(ECO_CHECK_DIR)
+	@if $(2) > $(ECO_CHECK_DIR)/$(1).log 2>&1; then \
+	  cat $(ECO_CHECK_DIR)/$(1).log; echo "$(1): the check passed a broken input"; exit 1; \
+	elif grep '$(3)' $(ECO_CHECK_DIR)/$(1).log; then \
+	  echo "$(1): the check failed on the broken input, as it must"; \
+	else \
+	  cat $(ECO_CHECK_DIR)/$(1).log; echo "$(1): the check failed for another reason"; exit 1; \
+	fi
+endef
+
+check-eco: check-eco-banned check-eco-changes check-eco-fixed check-eco-vt-share check-eco-route
+
+check-eco-banned: $(ECO_DEF) $(ECO_KIT)/dont_use.txt
+	python3 eco/check_eco.py banned --eco $(ECO_DEF) --banned $(ECO_KIT)/dont_use.txt
+
+# One BUFx3 turned back into the banned BUFx2
+check-eco-banned-bad: $(ECO_DEF) $(ECO_KIT)/dont_use.txt
+	@mkdir -p $(ECO_CHECK_DIR)
+	sed -E '0,/ BUFx3_ASAP7_75t_R \+/s// BUFx2_ASAP7_75t_R +/' $(ECO_DEF) > $(ECO_CHECK_DIR)/banned_cell.def
+	$(call eco_must_fail,$@,python3 eco/check_eco.py banned --eco $(ECO_CHECK_DIR)/banned_cell.def \
+	  --banned $(ECO_KIT)/dont_use.txt,^eco banned failed: 1 banned instances remain)
+
+check-eco-changes: $(ECO_DEF) $(ECO_DIR)/replacements.tsv
+	python3 eco/check_eco.py changes --frozen $(ECO_FROZEN_DEF) --eco $(ECO_DEF) \
+	  --replacements $(ECO_DIR)/replacements.tsv --limit $(ECO_CHANGE_LIMIT)
+
+# Every 20th placed cell moved one site east, 5% of the design on top of the
+# ECO's own changes
+check-eco-changes-bad: $(ECO_DEF) $(ECO_DIR)/replacements.tsv
+	@mkdir -p $(ECO_CHECK_DIR)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	     inside && / \+ PLACED \( / && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++count % 20 == 0 { \
+	       match($$0, /\+ PLACED \( [0-9]+ /); x = substr($$0, RSTART + 11, RLENGTH - 12) + 54; \
+	       $$0 = substr($$0, 1, RSTART + 10) x substr($$0, RSTART + RLENGTH - 1) } { print }' \
+	  $(ECO_DEF) > $(ECO_CHECK_DIR)/moved_cells.def
+	$(call eco_must_fail,$@,python3 eco/check_eco.py changes --frozen $(ECO_FROZEN_DEF) \
+	  --eco $(ECO_CHECK_DIR)/moved_cells.def --replacements $(ECO_DIR)/replacements.tsv \
+	  --limit $(ECO_CHANGE_LIMIT),^eco changes failed)
+
+check-eco-fixed: $(ECO_DEF)
+	python3 eco/check_eco.py fixed --frozen $(ECO_FROZEN_DEF) --eco $(ECO_DEF) --macro $(MACRO_CELLS)
+
+# One buffer macro turned from its orientation
+check-eco-fixed-bad: $(ECO_DEF)
+	@mkdir -p $(ECO_CHECK_DIR)
+	sed -E '0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' $(ECO_DEF) > $(ECO_CHECK_DIR)/turned_macro.def
+	$(call eco_must_fail,$@,python3 eco/check_eco.py fixed --frozen $(ECO_FROZEN_DEF) \
+	  --eco $(ECO_CHECK_DIR)/turned_macro.def --macro $(MACRO_CELLS),^eco fixed failed: 1 faults)
+
+check-eco-vt-share: $(ECO_DEF)
+	python3 scripts/vt_share.py --limit $(ECO_VT_LIMIT) $(ECO_DEF)
+
+# The same count against a limit of 1%
+check-eco-vt-share-bad: $(ECO_DEF)
+	$(call eco_must_fail,$@,python3 scripts/vt_share.py --limit 1 $(ECO_DEF),^vt share failed: SLVT above 1%)
+
+# The routed design's CI targets, on the ECO database
+check-eco-route: $(ECO_DIR)/4_final.odb
+	$(call run_eco_route_check,$(ECO_DIR)/4_final.odb,$(ECO_DIR))
