@@ -104,6 +104,15 @@ edge.
      - hold +3.0 (FF); overflow 209 tracks; DRC 0
      - 15,313
      - ``first_signoff.rst``
+   * - kit update ECO on the pre-closure database, updated kit
+     - 2
+     - 98,549
+     - GDS after the ECO
+     - +4.4
+     - 0.0
+     - hold +7.6 (FF); DRC 0
+     - 15,313
+     - ``eco.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -133,3 +142,6 @@ Records
    * - ``first_signoff.rst``
      - The first detailed routes and whole sign-off run, the reset bypass
        fix, the scan reorder, the SRAM clock buffers and RTL freeze.
+   * - ``eco.rst``
+     - The kit update ECO end to end on the pre-closure database: banned
+       cells replaced, hold padded, changes against the 4% limit.

@@ -1,0 +1,168 @@
+Kit update ECO, development run
+===============================
+
+This run tried the kit update ECO (``eco/``) end to end on a copy of the
+routed database of the old outline, the one of the whole sign-off run in
+``first_signoff.rst``. It is the pre-closure database, not the frozen one,
+which will be rebuilt with the new outline and grid, so the figures below
+show how the ECO behaves and do not sign anything off.
+
+.. code-block:: text
+
+   mkdir -p build/frozen && cp .../base/6_final.{odb,def,sdc} build/frozen/
+   make -f Makefile -f eco/eco.mk eco ECO_FROZEN_DB=build/frozen/6_final.odb THREADS=4
+   make -f Makefile -f eco/eco.mk ECO_FROZEN_DB=build/frozen/6_final.odb THREADS=4 \
+     check-eco-banned check-eco-changes check-eco-fixed check-eco-vt-share check-eco-route
+
+It ran at 4 threads on a shared machine, not at the 8 of a recorded run.
+
+Banned cells
+------------
+
+The design holds 9,852 banned cells, all ``BUFx2`` (463 LVT, 9,079 RVT and
+310 SLVT), almost all of them hold buffers. No other banned cell is in it,
+since the flow already bars the ``xp`` cells and the RVT and SLVT flops. The
+kit has no allowed buffer as narrow as ``BUFx2``, so each became a ``BUFx3``,
+one site (54 nm) wider:
+
+.. code-block:: text
+
+   ECO swap: BUFx2_ASAP7_75t_R -> BUFx3_ASAP7_75t_R                    9079
+   ECO swap: 9852 cells swapped, 3382 in place, 2154 shifted left to fit, 4316 left to the legaliser
+   [WARNING DPL-9537] On the routed layout 644 cell(s) moved over 12 rows, hold36010 by 11.7 um, ...
+   total displacement       8060.9 u
+   ECO 1_swap: 9852 changed cells, 16681 nets to route again
+   ECO 1_swap: 0 router violations
+
+The hold buffers sit in packed rows, so many found no free site beside
+them. In all 6,690 of the new buffers moved, by a median of 0.65 um, 229 of
+them by more than 5 um and at most 11.7 um. Every other cell was locked, so
+no neighbour moved, and a moved replacement does not count against the
+limit. The router took the 16,681 touched
+nets from 419 violations to none in six iterations.
+
+Timing
+------
+
+Each step's figures come from extraction with the updated rules, timed at
+SS and FF with the constraints written by the flow for the frozen database.
+WNS in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - frozen, installed kit (flow's final report)
+     - +13.2
+     - +15.1
+     - +176.1
+     - +3.0
+   * - frozen, updated kit
+     - +6.1
+     - +15.2
+     - +170.1
+     - +3.2
+   * - banned cells swapped
+     - +4.7
+     - +15.3
+     - +168.9
+     - +1.7
+   * - setup repair
+     - +4.7
+     - +15.3
+     - +168.9
+     - +1.7
+   * - hold repair
+     - +4.7
+     - +22.6
+     - +168.9
+     - +7.6
+   * - filled, final
+     - +4.4
+     - +22.6
+     - +168.9
+     - +7.6
+
+No endpoint failed at any step, so setup repair changed nothing. Hold repair
+found no violation either, but padded the endpoints that met hold by less
+than it keeps in hand for coupling and variation:
+
+.. code-block:: text
+
+   [INFO RSZ-9495] 1087 endpoints meet hold too narrowly for coupling and variation. ...
+   [INFO RSZ-0132] Resized 286 instances.
+   [INFO RSZ-0032] Inserted 857 hold buffers.
+   ECO 3_hold: 1130 changed cells, 2173 nets to route again
+   ECO 3_hold: 0 router violations
+
+We kept that padding. It costs 0.9% of the instances against the 4% limit,
+and it lifts FF hold from +1.7 ps, thinner than the +3.5 ps that the last
+sign-off read, to +7.6 ps.
+
+Changes and checks
+------------------
+
+.. code-block:: text
+
+   build/frozen/6_final.def: 124546 instances without taps, fillers and decaps
+     added                    857  such as hold57957
+     removed                    0
+     resized                  273  such as hold26697
+     moved                      0
+     banned replacements     9580  such as hold20287
+     changed beyond banned replacements 1130 (0.91%, limit 4%)
+
+The 273 resized cells include 272 of the new ``BUFx3``, which hold repair
+sized again. They count, since they are more than a replacement. The change
+list (``build/eco/changes.csv``, 10,982 rows) gives the same 1,130 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-eco-banned``
+     - no banned cell among 267,237 components
+   * - ``check-eco-changes``
+     - 0.91% changed beyond banned replacements
+   * - ``check-eco-fixed``
+     - 19 macros, 616 pins and the die area as frozen
+   * - ``check-eco-vt-share``
+     - SLVT 9.36% of logic cells
+   * - ``check-eco-route``
+     - every net routed, no router marker, no negative slack
+   * - each ``-bad`` twin
+     - failed on its broken input, as it must
+
+Run time
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Wall time at 4 threads (s)
+   * - banned cells swapped, extracted, routed
+     - 52
+   * - setup repair
+     - 27
+   * - hold repair and routing
+     - 39
+   * - fill, router check, DEF
+     - 27
+   * - GDS merge
+     - 40
+
+The whole ECO took 3 min 18 s, and the updated kit copy and the replacement
+table another 40 s before it.
+
+Not run
+-------
+
+No sign-off run was made on the ECO database. Only the lock and design
+checks of ``signoff/rebec_prs-eco.toml`` were run. The ECO has not been run
+on the frozen database or at 8 threads.
