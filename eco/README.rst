@@ -205,7 +205,7 @@ that runs it on a broken copy and passes only if the check fails there.
      - Broken copy
    * - ``check-eco-banned``
      - no instance is of a cell in ``dont_use.txt``
-     - one ``BUFx3`` turned back into ``BUFx2``
+     - the first allowed buffer turned into ``BUFx2``
    * - ``check-eco-changes``
      - added, removed, resized and moved instances, banned replacements
        aside, are at most 4% of the frozen instances

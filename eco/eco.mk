@@ -50,7 +50,7 @@ $(ECO_STAMPS)/kit: FORCE
 $(ECO_KIT)/dont_use.txt: $(ECO_STAMPS)/kit
 	python3 scripts/kit_update.py --source $(PLATFORM_DIR) --target $(ECO_KIT) > $(ECO_DIR)/kit_update.log
 
-$(ECO_DIR)/replacements.tsv: $(ECO_KIT)/dont_use.txt eco/replacements.py
+$(ECO_DIR)/replacements.tsv: $(ECO_KIT)/dont_use.txt eco/replacements.py scripts/kit_update.py
 	python3 eco/replacements.py --kit $(ECO_KIT) --out $@
 
 # Step 1: banned cells swapped, their nets routed again
@@ -136,10 +136,10 @@ check-eco: check-eco-banned check-eco-changes check-eco-fixed check-eco-vt-share
 check-eco-banned: $(ECO_DEF) $(ECO_KIT)/dont_use.txt
 	python3 eco/check_eco.py banned --eco $(ECO_DEF) --banned $(ECO_KIT)/dont_use.txt
 
-# One BUFx3 turned back into the banned BUFx2
+# The first allowed buffer turned into the banned BUFx2 of its Vt
 check-eco-banned-bad: $(ECO_DEF) $(ECO_KIT)/dont_use.txt
 	@mkdir -p $(ECO_CHECK_DIR)
-	sed -E '0,/ BUFx3_ASAP7_75t_R \+/s// BUFx2_ASAP7_75t_R +/' $(ECO_DEF) > $(ECO_CHECK_DIR)/banned_cell.def
+	sed -E '0,/ BUFx([3-9]|1[0-9]|24)f?_ASAP7_75t_(L|R|SL) \+/s// BUFx2_ASAP7_75t_\2 +/' $(ECO_DEF) > $(ECO_CHECK_DIR)/banned_cell.def
 	$(call eco_must_fail,$@,python3 eco/check_eco.py banned --eco $(ECO_CHECK_DIR)/banned_cell.def \
 	  --banned $(ECO_KIT)/dont_use.txt,^eco banned failed: 1 banned instances remain)
 
@@ -163,10 +163,12 @@ check-eco-changes-bad: $(ECO_DEF) $(ECO_DIR)/replacements.tsv
 check-eco-fixed: $(ECO_DEF)
 	python3 eco/check_eco.py fixed --frozen $(ECO_FROZEN_DEF) --eco $(ECO_DEF) --macro $(MACRO_CELLS)
 
-# One buffer macro turned from its orientation
+# The first buffer macro turned to another orientation
 check-eco-fixed-bad: $(ECO_DEF)
 	@mkdir -p $(ECO_CHECK_DIR)
-	sed -E '0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' $(ECO_DEF) > $(ECO_CHECK_DIR)/turned_macro.def
+	awk '!done && / fakeram_256x128 \+ FIXED \( -?[0-9]+ -?[0-9]+ \) [A-Z]+ ;/ { \
+	       turned = ($$(NF - 1) == "N") ? "FN" : "N"; $$(NF - 1) = turned; done = 1 } { print }' \
+	  $(ECO_DEF) > $(ECO_CHECK_DIR)/turned_macro.def
 	$(call eco_must_fail,$@,python3 eco/check_eco.py fixed --frozen $(ECO_FROZEN_DEF) \
 	  --eco $(ECO_CHECK_DIR)/turned_macro.def --macro $(MACRO_CELLS),^eco fixed failed: 1 faults)
 
