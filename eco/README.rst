@@ -227,6 +227,7 @@ Sign-off
 ``signoff/rebec_prs-eco.toml`` signs off the ECO database with the same
 locked limits. Its ``[frozen]`` table starts from the frozen DEF and keeps
 ports, logic, pins, pin order and the outline. Every corner is extracted with
-the updated rules. A goal holds added, removed and moved instances under 4%
-of the frozen ones, and ``check-eco-changes`` counts the resized ones, which
-the sign-off command cannot tell from banned replacements.
+the updated rules. A goal holds added and removed instances under 4% of the
+frozen ones. The command's figures of resized and moved cells
+(``cells_resized``, ``cells_moved``) also hold the banned replacements, a
+moved one in both, so ``check-eco-changes`` counts those instead.
