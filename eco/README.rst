@@ -53,10 +53,11 @@ banned, whether the four are read as one family or as four. ``NAND5`` and
 ``DLL``) and a clock gate (``ICG``) are not flip-flops and stay allowed.
 That makes 90 cells, written by the script to ``dont_use.txt`` in the copy.
 
-The flow's own dont_use list (every ``xp`` and ``x1p`` cell, and RVT and
-SLVT flip-flops, latches and clock gates, in ``flow/config.mk``) is a design
-choice and no part of the release. It is not added to the banned list, and
-the ECO keeps it on top of the release's list when it repairs timing.
+The flow's own dont_use list (every ``xp`` and ``x1p`` cell, ``DFFHQx4``,
+``DFFLQx4``, and RVT and SLVT flip-flops, latches and clock gates, in
+``flow/config.mk``) is a design choice and no part of the release. It is not
+added to the banned list, and the ECO keeps it on top of the release's list
+when it repairs timing.
 
 Replacements
 ------------
