@@ -189,10 +189,18 @@ the command counts a replacement that moved as both resized and moved, so
 that figure can't tell it from a moved neighbour, and the goal now bounds
 added and removed cells alone.
 
+The project's equivalence check proved the ECO netlist equal to the RTL,
+with the synthesis stages of the same build as hints:
+
+.. code-block:: text
+
+   make equivalence EQ_DB=build/eco/4_final.odb EQ_DIR=build/eq THREADS=4 ...
+   eqcheck netlist: exit 0 after 52 s at 4 threads
+     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
 Not run
 -------
 
-No whole sign-off was run on the ECO database, so its slack, DRC, LVS,
-equivalence and drop are not judged by the command yet. The project's
-equivalence check was not run on the ECO netlist. The ECO has not been run
-on the frozen database or at 8 threads.
+No whole sign-off was run on the ECO database, so its slack, DRC, LVS and
+drop are not judged by the command yet. The ECO has not been run on the
+frozen database or at 8 threads.
