@@ -14,7 +14,7 @@ show how the ECO behaves and do not sign anything off.
    make -f Makefile -f eco/eco.mk ECO_FROZEN_DB=build/frozen/6_final.odb THREADS=4 \
      check-eco-banned check-eco-changes check-eco-fixed check-eco-vt-share check-eco-route
 
-It ran at 4 threads on a shared machine, not at the 8 of a recorded run.
+It ran at 4 threads, not at the 8 of a recorded run.
 
 Banned cells
 ------------
