@@ -104,6 +104,15 @@ edge.
      - hold +3.0 (FF); overflow 209 tracks; DRC 0
      - 15,313
      - ``first_signoff.rst``
+   * - kit update ECO on the pre-closure database, updated kit
+     - 2
+     - 98,549
+     - GDS after the ECO
+     - +4.4
+     - 0.0
+     - hold +7.6 (FF); DRC 0
+     - 15,313
+     - ``eco.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -136,3 +145,6 @@ Records
    * - ``handoff_views.rst``
      - The pin order file in place of derived pins, and the first hand-off
        views with their checks.
+   * - ``eco.rst``
+     - The kit update ECO end to end on the pre-closure database: banned
+       cells replaced, hold padded, changes against the 4% limit.

@@ -222,3 +222,28 @@ define write_handoff_timing_model
 	  $(PNR_EXE) -exit flow/handoff_timing_model.tcl > $(HANDOFF_LOGS)/lib_$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/lib_$(1).log; rm -f $(HANDOFF_DIR)/$(DESIGN)_$(1).lib; exit 1; }
 endef
+
+# Kit update ECO
+# $(1) is the step's settings as environment assignments, $(2) its script and
+# $(3) its log.
+define run_eco_step
+	@echo "$(notdir $(PNR_EXE)) $(2) > $(3)"
+	@env $(1) $(PNR_EXE) -no_splash -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+	@grep -E '^ECO |^(slow|fast) +(setup|hold) ' $(3)
+endef
+
+# The flow's own target merges the ECO's DEF into the GDS with KLayout, in the
+# ECO's folder.
+define run_eco_gds
+	mkdir -p $(1)/logs $(1)/objects $(1)/reports
+	$(ORFS_MAKE) RESULTS_DIR=$(abspath $(1)) OBJECTS_DIR=$(abspath $(1))/objects \
+	  LOG_DIR=$(abspath $(1))/logs REPORTS_DIR=$(abspath $(1))/reports do-gds
+endef
+
+# ECO database against the CI targets of a routed design. $(1) is the
+# database and $(2) the folder of its router and timing reports.
+define run_eco_route_check
+	env CHECK_DB=$(abspath $(1)) CHECK_DRC=$(abspath $(2))/4_final_drc.rpt \
+	    CHECK_TIMING=$(abspath $(2))/4_final_timing.rpt CHECK_PENDING=signoff/pending \
+	  $(PNR_EXE) -exit scripts/check_route.tcl
+endef
