@@ -438,3 +438,4 @@ picture: $(ORFS_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/floorplan_picture.py --def $(ORFS_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(SYNTH_LEFS)) --out $(PICTURE)
 include flow/handoff.mk
+include eco/eco.mk
