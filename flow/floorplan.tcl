@@ -38,6 +38,14 @@ foreach inst [$block getInsts] {
       set buffer_height $height
       place_macro -macro_name $name -location [list $x $y] \
         -orientation [dict get $buffer_orient ${row}_$side]
+
+      # place_macro snaps the pins onto the M4 tracks, upwards, which would
+      # lift a north macro 36 nm out of the core.
+      while {[[$inst getBBox] yMax] > [$core yMax]} {
+        set y [expr {$y - 0.048}]
+        place_macro -macro_name $name -location [list $x $y] \
+          -orientation [dict get $buffer_orient ${row}_$side]
+      }
     }
     fakeram7_128x64 {
       if {[regexp {u_desc_table} $name]} {

@@ -15,11 +15,12 @@ set core_right [expr {[$core xMax] / double($dbu)}]
 # Pairs stand 4.5 um apart, twelve to each antenna's pitch with one pair over
 # the middle of each channel, so that a rail never runs more than about 2 um
 # to a stack of its own net and every macro is crossed by three or more pairs.
-# The block is fed at these straps' pins, so M8 carries no straps of its own:
-# a horizontal M8 gets no vias to the parallel rails and stripes below it,
-# and over a macro it only blocked the other net's stacks.
-set strap_width 0.6
-set strap_spacing 0.6
+# The deck wants 1 um beside any M9 edge over 1 um long, more than the LEF
+# tells the tools, so the straps of a pair stand 1 um apart.
+# M8 carries no straps: a horizontal M8 gets no vias to the parallel rails
+# and stripes below it, and each strap blocks the other net's stacks under it.
+set strap_width 1.2
+set strap_spacing 1.0
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set pair_pitch $::env(FP_PAIR_PITCH)
 set m9_pitch [expr {$pair_pitch / 12.0}]
@@ -55,8 +56,10 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns
 # east-west, and the M9 pairs cross them. Each crossing of a stripe with a
 # strap of its own net gets a stack (check_floorplan counts them on the
 # tables).
+# The grid's halo is half the cells' halo. A rail along a row that ends
+# exactly at the cells' halo would otherwise lose every stack.
 foreach {grid master} {buffers fakeram_256x128 tables fakeram7_128x64} {
   define_pdn_grid -name $grid -macro -cells $master \
-    -voltage_domains CORE -halo [lrepeat 4 $::env(FP_HALO)]
+    -voltage_domains CORE -halo [lrepeat 4 [expr {$::env(FP_HALO) / 2.0}]]
   add_pdn_connect -grid $grid -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 3
 }
