@@ -115,13 +115,14 @@ floorplan-sizes: $(SYNTH_DIR)/$(DESIGN).v
 # Floorplan and scan targets of the placed design
 CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CONFIG=flow/config.mk CHECK_PENDING=signoff/pending \
 	FP_SYNTH_CELL_AREA=$(FP_SYNTH_CELL_AREA) FP_UTILIZATION=$(FP_UTILIZATION) \
-	FP_REGION_DENSITY=$(FP_REGION_DENSITY) FP_HALO=$(FP_HALO) FP_WEST_WIDTH=$(FP_WEST_WIDTH) FP_ASPECT=$(FP_ASPECT)
+	FP_REGION_DENSITY=$(FP_REGION_DENSITY) FP_HALO=$(FP_HALO) FP_WEST_WIDTH=$(FP_WEST_WIDTH) FP_ASPECT=$(FP_ASPECT) FP_PAIR_PITCH=$(FP_PAIR_PITCH)
 
 check-floorplan: $(ORFS_RESULTS)/3_place.def
 	$(CHECK_ENV) CHECK_DEF=$< openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
 # The same check on two broken copies, which must each fail: one buffer turned
-# from its orientation, and the die cut to the earlier 1.487:1 outline.
+# from its orientation, and the die cut to the earlier 1.487:1 outline. Then
+# the placed design against a rail feed limit of 1 um, which must fail too.
 check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	@mkdir -p $(CHECK_DIR)
 	sed -E '0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' $< > $(CHECK_DIR)/turned_buffer.def
@@ -133,6 +134,11 @@ check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	  grep '^FAIL' $(CHECK_DIR)/$$bad.log; \
 	  echo "check-floorplan-bad: the check failed on $$bad.def, as it must"; \
 	done
+	@if $(CHECK_ENV) CHECK_DEF=$< CHECK_RAIL_GAP=1.0 openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/rail_gap.log; then \
+	  echo "check-floorplan-bad: the check passed a rail feed limit of 1 um"; exit 1; \
+	fi
+	@grep '^FAIL rail feed' $(CHECK_DIR)/rail_gap.log || { echo "check-floorplan-bad: the 1 um rail feed limit failed for another reason"; exit 1; }
+	@echo "check-floorplan-bad: the check failed on a rail feed limit of 1 um, as it must"
 
 # Pins of the newest layout against the pin order
 PIN_ORDER := flow/pin_order.csv

@@ -43,6 +43,7 @@ foreach inst [$block getInsts] {
       # lift a north macro 36 nm out of the core.
       while {[[$inst getBBox] yMax] > [$core yMax]} {
         set y [expr {$y - 0.048}]
+        $inst setPlacementStatus PLACED
         place_macro -macro_name $name -location [list $x $y] \
           -orientation [dict get $buffer_orient ${row}_$side]
       }

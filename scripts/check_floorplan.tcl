@@ -363,6 +363,8 @@ set stripe_layers {}
 set patch_count 0
 set stray_stripes {}
 set table_vias {}
+set rail_stacks {}
+set rails {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -374,11 +376,14 @@ foreach net [$block getNets] {
         if {$via eq "NULL"} {
           set via [$wire getTechVia]
         }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict lappend rail_stacks "[$net getName] [expr {([$wire yMin] + [$wire yMax]) / 2}]" $x
+        }
         if {[[$via getBottomLayer] getName] ne "M4"} {
           continue
         }
-        set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-        set y [expr {([$wire yMin] + [$wire yMax]) / 2.0 / $dbu}]
         foreach inst $tables {
           lassign [box_of $inst] x0 y0 x1 y1
           if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
@@ -389,6 +394,10 @@ foreach net [$block getNets] {
       }
       set layer [[$wire getTechLayer] getName]
       set length [expr {max([$wire getDX], [$wire getDY]) / $dbu}]
+      if {$layer eq "M2" && [$wire getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [$net getName] [expr {([$wire yMin] + [$wire yMax]) / 2}] \
+          [expr {[$wire xMin] / $dbu}] [expr {[$wire xMax] / $dbu}]]
+      }
       if {$layer in {M1 M2 M8 M9}} {
         dict set stripe_layers $layer 1
       } elseif {$length <= 3.0} {
@@ -402,6 +411,40 @@ foreach net [$block getNets] {
 set stray_detail [expr {[dict size $stray_stripes] ? ", stripes also on $stray_stripes" : ""}]
 result [expr {[dict size $stripe_layers] > 0 && [dict size $stray_stripes] == 0}] "supply layers" \
   "stripes on [lsort [dict keys $stripe_layers]]$stray_detail and $patch_count via stack patches, only M1 M2 M8 M9 wanted"
+
+# Rail feed
+# Along every M2 rail, stacks of its own net may stand no further apart than
+# the M9 pair pitch, nor further from the rail's ends.
+set pair_pitch [expr {[setting FP_PAIR_PITCH] / 12.0}]
+set gap_limit [expr {[info exists ::env(CHECK_RAIL_GAP)] ? $::env(CHECK_RAIL_GAP) : 1.05 * $pair_pitch}]
+set worst_gap 0.0
+set worst_rail ""
+set bare_rails 0
+foreach rail $rails {
+  lassign $rail net_name y_dbu x0 x1
+  set key "$net_name $y_dbu"
+  set stacks [expr {[dict exists $rail_stacks $key] ? [lsort -real [dict get $rail_stacks $key]] : {}}]
+  set points [list $x0]
+  foreach x $stacks {
+    if {$x >= $x0 && $x <= $x1} {
+      lappend points $x
+    }
+  }
+  if {[llength $points] == 1} {
+    incr bare_rails
+  }
+  lappend points $x1
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set gap [expr {[lindex $points $i] - [lindex $points [expr {$i - 1}]]}]
+    if {$gap > $worst_gap} {
+      set worst_gap $gap
+      set worst_rail [format "%s at y %.3f from x %.2f to %.2f" $net_name [expr {$y_dbu / $dbu}] $x0 $x1]
+    }
+  }
+}
+result [expr {[llength $rails] > 0 && $bare_rails == 0 && $worst_gap <= $gap_limit}] "rail feed" \
+  [format "%d M2 rails, %d without a stack; widest span %.2f um on %s, at most %.2f um wanted" \
+    [llength $rails] $bare_rails $worst_gap $worst_rail $gap_limit]
 
 foreach inst $tables {
   set counts {}
