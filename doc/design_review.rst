@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it
 and worked only from the requirements and the plan. Each finding below was
 shown with a concrete failing case. A second review of the plan later added
-the cases R1 to R6. The fixes are in the specification (``doc/plan.rst`` and
+the cases R1 to R6, and a review of the closure changes (power grid, outline
+and SRAM clock lead) before their first build added G1 to G7. The fixes are
+in the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). The last column names the testbench run (``+test=``)
 or flow run that covers the finding; the runs are listed in
 ``doc/plan.rst`` under Verification.
@@ -211,3 +213,64 @@ target, and minor otherwise.
      - serious
      - Hardware disarms a bank when the first beat of a later slot arrives.
      - ``tdd``: a bank left armed for a passed slot, frame number wrapped.
+   * - G1
+     - The grid's M9 straps stood 0.6 um apart, 203 um long. The deck's
+       M9.S.8 wants 1 um beside any M9 edge over 1 um long, which the LEF
+       does not tell the grid builder, so every pair broke it.
+     - serious
+     - Straps 1.2 um wide and 1 um apart, pairs every 4.5 um.
+     - ``runs/closure.rst``: the drc check on the whole routed design.
+   * - G2
+     - Place_macro snaps a north buffer up onto the M4 tracks, to 36 nm
+       above the core. A rail along a row that ends at the 2.16 um halo then
+       falls 3 nm inside the grid's macro halo and loses its stacks, such as
+       a street rail with 45 um between stacks.
+     - serious
+     - North macros are moved back inside the core after the snap, and the
+       grid's halo is half the cells' halo. ``make check-floorplan`` holds
+       every M2 rail to the pair pitch between stacks.
+     - ``check-floorplan`` (rail feed) on the placed design, and its failing
+       case at 1 um.
+   * - G3
+     - The drop figure takes every point of every M9 strap as a source,
+       while the requirements share the 2% between levels, and nothing runs
+       east-west above M2. Fed only at its ends, a strap would add about 9%.
+     - serious
+     - The block's own share is the sign-off figure, measured as the locked
+       limit asks at its M9 pins. The integration notes state it and what the
+       top must provide: a feed on every strap at most 50 um apart, which
+       adds about 0.3% on the 1.2 um straps. M8 stays unstrapped, because a
+       horizontal M8 blocks the other net's stacks and the deck wants 1 um
+       beside its long edges.
+     - ``runs/closure.rst``: the ir check; the integration notes, Power.
+   * - G4
+     - The SRAM clock lead was judged against the mean of the whole clock,
+       while hold at a macro input depends on the register that launches
+       into it. Register latency spans 56 ps at SS, so a 40 ps lead on the
+       mean can be 7 ps at FF against an early register.
+     - serious
+     - The lead is measured at FF against each macro's launching registers
+       and set from their latency.
+     - ``runs/sram_clock.rst``: lead by macro at both corners, and hold
+       buffers by cause.
+   * - G5
+     - Each stack's M5 and M7 pads are wide metal with 72 nm spacing, so
+       the grid takes 19 to 20% of the M5 and M7 tracks and 14% of M3, not
+       13%, and M2 gains nothing.
+     - minor
+     - The plan gives the loss by layer. Global route is judged against the
+       first routed design's overflow.
+     - ``runs/closure.rst``: global route overflow by layer.
+   * - G6
+     - The V5 arrays of a stack have one cut, not three, since the M5 to M6
+       via rule spaces its cuts 308 nm apart.
+     - minor
+     - The plan says so. The stack's resistance is in the drop that
+       sign-off measures.
+     - ``runs/closure.rst``: the ir check.
+   * - G7
+     - The outline table gave the core as 62,606.0 um2. 307.53 x 203.58 um
+       is 62,606.96 um2.
+     - minor
+     - Corrected to 62,607.0 um2.
+     - ``make check-floorplan`` (utilization).

@@ -179,21 +179,21 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, and no power domains.
-The standard-cell rails are on M1 and M2. Pairs of VDD and VSS straps on M9
-run north-south, three pairs to each antenna's column pitch and one more
-pair over the east strip, and reach the rails through via stacks. M8 straps
-run only over the buffer macros, where they tie the pairs together, and a
-macro grid joins the macros' M4 supply stripes to M9. M5 to M7 carry no
-supply.
+The standard-cell rails are on M1 and M2. Pairs of VDD and VSS straps on M9,
+1.2 um wide and 1 um apart, run north-south every 4.5 um (twelve pairs to
+each antenna's column pitch) and reach the rails and the macros' M4 supply
+stripes through via stacks. M3 to M8 carry no supply straps.
 
-The M9 straps are the block's supply pins. The block's drop assumes that
-every one of them is fed, so the top's grid or bumps should reach every
-strap of both nets. Static IR drop is limited to 2% of the supply per rail
-at this level, at the typical corner, with the workload's power and 3.5 mW
-for each 256x128 and 1.5 mW for each 128x64 macro, fed at the block's M9
-pins. Drops at successive levels add, so in a hierarchy the chip's limit is
-shared between them. The top's own drop to the block's M9 pins must stay
-within what is left of the chip's limit once the block's 2% is counted.
+The M9 straps are the block's supply pins, and every one of them must be
+fed. Static IR drop is limited to 2% of the supply per rail at this level,
+at the typical corner, with the workload's power and 3.5 mW for each
+256x128 and 1.5 mW for each 128x64 macro, fed at the block's M9 pins. Drops
+at successive levels add, so the chip's limit is shared between them: the
+top's own drop to the block's M9 pins must stay within what is left once the
+block's measured drop (see the closure run record) is counted. A strap
+carries about 3.8 mA, so a top feed at most every 50 um along each strap
+adds about 0.3% on the strap itself, and a feed at its two ends only would
+add about 9%.
 
 Layers and blockages
 --------------------

@@ -587,7 +587,7 @@ outline fixed with it, for the specification's limits:
    * - Core
      - 307.53
      - 203.58
-     - 62,606.0
+     - 62,607.0
 
 The die is exactly 1.5:1 with its long side east-west, and the core's area
 is the synthesized cells of the first placement (15,957 um2 by LEF size)
@@ -645,13 +645,13 @@ Power
 -----
 
 The standard-cell rails are on M1 and M2 as the platform lays them. Pairs of
-VDD and VSS straps on M9, 0.6 um wide and 0.6 um apart, run north-south
-every 4.5 um, twelve pairs to each antenna's pitch with one pair over the
-middle of each channel. Every crossing of a strap with a rail of its own net
-gets a via stack from M2 to M9, and every crossing with a macro's M4 supply
-stripe of its own net a stack from M4 to M9, so each table (16.72 um wide)
-is crossed by three or four pairs and each buffer column by three or four.
-The block is fed at these straps' pins. Nothing is strapped on M3 to M8.
+VDD and VSS straps on M9, 1.2 um wide and 1 um apart, run north-south every
+4.5 um, twelve pairs to each antenna's pitch with one pair over the middle
+of each channel. Every crossing of a strap with a rail of its own net gets a
+via stack from M2 to M9, and every crossing with a macro's M4 supply stripe
+of its own net a stack from M4 to M9, so each table (16.72 um wide) and each
+buffer column is crossed by three or four pairs. The block is fed at these
+straps' pins, and nothing is strapped on M3 to M8.
 
 Static IR drop is limited to 2% per rail at the typical corner with the
 workload's power and 3.5 mW per 256x128 and 1.5 mW per 128x64 macro, fed
@@ -660,27 +660,37 @@ apart, three to each antenna's pitch, and sign-off read 10.46% (VDD) and
 9.14% (VSS) at the tables, which reached M9 through six stacks each because
 M8 straps of the other net covered the rest of their crossings, and up to
 2.4% in rows at a channel's macro edge, 6 to 9 um from a stack of their own
-net. Three things set the pitch:
+net. These things set the grid:
 
 - The rails are 18 nm wide on M1 and M2, about 28 ohm/um together, so the
   drop along a rail grows with the square of the distance between stacks.
-  Rows in the channels, next to the accumulators, draw the most.
-- A horizontal M8 over the rows would not help. Its straps are parallel to
-  the rails, so they get no vias to them, and each one blocks the other
-  net's stacks under it. Over the macros the M8 straps of the first grid
-  had the same effect on the M4 stripes, so they are gone.
-- A stack blocks M3, M5 and M7 tracks where it stands. Three cut columns at
-  a 114 nm pitch (about 0.3 um) keep the M7 pad under the deck's 640 nm limit
-  on horizontal width, and with two stacks every 4.5 um about 13% of the
-  vertical tracks are lost, as much as the first grid lost with its 1.2 um
-  stacks every 9 um.
+  Rows in the channels, next to the accumulators, draw the most. ``make
+  check-floorplan`` holds every rail to at most one pair pitch between
+  stacks of its own net and from its ends.
+- A horizontal M8 would not help. Its straps are parallel to the rails and
+  stripes, so they get no vias to them, and each one blocks the other net's
+  stacks under it. The deck also wants 1 um beside any M8 or M9 edge over
+  1 um long, so an M8 strap cannot run between two rails. Over the macros
+  the M8 straps of the first grid blocked the other net's stacks on the M4
+  stripes, so they are gone.
+- A stack has three cut columns at a 114 nm pitch from V6 up, which keeps
+  the M7 pad under the deck's 640 nm limit on horizontal width. V5 has one
+  cut, since the M5 to M6 via rule spaces its cuts 308 nm apart. The pads
+  on M5 and M7 count as wide metal, so each stack takes about 0.42 um of
+  M5 and 0.44 um of M7, and with two stacks every 4.5 um the grid takes
+  about 20% of the M5 and M7 tracks and 14% of M3 (the first grid took
+  about 15%). M2 and the horizontal layers lose little.
+- The top level feeds the straps from above. A 1.2 um M9 strap has about
+  0.33 ohm/um and carries about 3.8 mA, so with a feed on every strap at
+  most 50 um apart the straps add about 0.3% to the block's own drop. The
+  integration notes give the top its share.
 
-The router's own drop analysis of the first routed design with this grid
-rebuilt on it, at SS with its default activity and the macro powers above,
-gave 2.00% (VDD) and 1.84% (VSS), against 4.3% and 7.3% for the first grid
-on the same design (an estimate, since the SRAM views are typical only; its
-standard-cell power is higher than the workload's). Sign-off measures the
-drop on the routed design.
+The router's own drop analysis of the first routed design with a grid of
+this pitch (0.6 um straps) rebuilt on it, at SS with its default activity
+and the macro powers above, gave 2.00% (VDD) and 1.84% (VSS), against 4.3%
+and 7.3% for the first grid on the same design. That is an estimate, since
+the SRAM views are typical only and its standard-cell power is higher than
+the workload's. Sign-off measures the drop on the routed design.
 
 Kit update
 ----------
