@@ -179,3 +179,12 @@ define run_unroute
 	env UNROUTE_DB=$(abspath $(1)) UNROUTE_NET='$(2)' UNROUTE_OUT=$(abspath $(3)) \
 	  $(PNR_EXE) -exit scripts/unroute_net.tcl
 endef
+
+# Hold buffers of a layout by cause. $(1) is the database, $(2) its SPEF or
+# nothing, $(3) its SDC and $(4) the report.
+define run_hold_count
+	env HOLD_DB=$(abspath $(1)) HOLD_SPEF=$(if $(2),$(abspath $(2))) HOLD_SDC=$(abspath $(3)) \
+	    HOLD_SLOW_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" HOLD_FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MACRO_LIBS)" \
+	    HOLD_REPORT=$(abspath $(4)) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_THREADS=$(THREADS) \
+	  $(PNR_EXE) -no_splash -exit scripts/hold_buffers.tcl
+endef
