@@ -276,6 +276,32 @@ clean:
 
 FORCE:
 
+# Hold buffers by cause in the newest layout after the tree. A routed
+# database is timed with its extracted parasitics, and the count then also
+# gives the buffers that the routed wires leave without need.
+HOLD_DB ?= $(firstword $(wildcard $(addprefix $(ORFS_RESULTS)/,6_final.odb 5_1_grt.odb 4_cts.odb)))
+HOLD_SPEF ?= $(if $(filter %/6_final.odb,$(HOLD_DB)),$(ORFS_RESULTS)/6_final.spef)
+HOLD_REPORT ?= $(CHECKS_DIR)/hold_buffers.rpt
+HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/config.mk)
+
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers:
+	@test -n "$(HOLD_DB)" || { echo "hold-buffers: no 6_final, 5_1_grt or 4_cts database in $(ORFS_RESULTS)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	$(call run_hold_count,$(HOLD_DB),$(HOLD_SPEF),$(basename $(HOLD_DB)).sdc,$(HOLD_REPORT))
+
+# The same count on the floorplan database, which has no hold buffers yet
+# and must fail. The placed one already has a few at the SRAM inputs.
+hold-buffers-bad: $(ORFS_RESULTS)/2_floorplan.odb
+	@mkdir -p $(CHECKS_DIR)
+	@if $(call run_hold_count,$<,,$(ORFS_RESULTS)/2_floorplan.sdc,$(CHECKS_DIR)/hold_buffers_bad.rpt) > $(CHECKS_DIR)/hold_buffers_bad.log 2>&1; then \
+	  cat $(CHECKS_DIR)/hold_buffers_bad.rpt; echo "hold-buffers-bad: the count passed a floorplan database"; exit 1; \
+	elif grep 'no hold buffer in' $(CHECKS_DIR)/hold_buffers_bad.log; then \
+	  echo "hold-buffers-bad: the count failed on the floorplan database, as it must"; \
+	else \
+	  tail -n 20 $(CHECKS_DIR)/hold_buffers_bad.log; echo "hold-buffers-bad: the count failed for another reason"; exit 1; \
+	fi
+
 # Kit update on a copy of the platform, and the placed design timed with it
 KIT_DIR ?= build/kit
 KIT_PLATFORM := $(KIT_DIR)/asap7_update
