@@ -12,12 +12,13 @@ proc pin_latency {pin clock scene} {
 }
 
 # {pin latency} of the rising-edge registers of a clock at one corner.
-# Macros and clock gates are left out.
+# Macros and clock gates are left out. The fakeram views do not mark their
+# cells as macros, so the block class of the layout view decides.
 proc clock_register_latencies {clock scene} {
   set latencies {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [$pin instance]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} {
       continue
     }
     dict set latencies [get_full_name $pin] [pin_latency $pin $clock $scene]
