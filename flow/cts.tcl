@@ -7,8 +7,8 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins
 # The tree builder would put all SRAMs on a macro tree of their own, clocked
 # well ahead of the registers that talk to them. Their clock pins are taken
-# off here and hung on the nearest register leaf after the tree
-# (cts_repair.tcl), so each SRAM shares its channel's latency.
+# off here and hung on the register tree of their channel after it is built
+# (cts_repair.tcl), at a set lead on the registers.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
