@@ -211,10 +211,18 @@ foreach sram_name $sram_names sram_leaf $sram_leaves sram_buffer $sram_buffers {
 estimate_parasitics -placement
 
 # One step up where the longer wire from the tap left the SRAM short of the
-# goal
+# goal, if the step, which gains the arrival difference of the two taps,
+# lands closer to it
 foreach sram $srams {
   lassign $sram sram_name clock sram_buffer taps level
-  if {[sram_lead $sram_name $clock] < $lead_goal - 10 && $level + 1 < [llength $taps]} {
+  if {$level + 1 >= [llength $taps]} {
+    continue
+  }
+  set lead [sram_lead $sram_name $clock]
+  set here [[lindex $taps $level 1] getName]/A
+  set above [[lindex $taps [expr {$level + 1}] 1] getName]/A
+  set stepped [expr {$lead + [slow_arrival $here $clock] - [slow_arrival $above $clock]}]
+  if {abs($stepped - $lead_goal) < abs($lead - $lead_goal)} {
     move_sram_buffer $sram_buffer [lindex $taps [expr {$level + 1}]]
   }
 }
