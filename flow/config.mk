@@ -68,10 +68,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-# SRAM clock lead on the register mean at SS (ps). 60 ps at SS is about 36
-# at FF, which covers the 50 ps SRAM hold on a register and multiplexer path
-# without hold buffers.
-export SRAM_CLOCK_LEAD = 60
+# SRAM clock lead on the register mean at SS, at the tree stage (ps). At 75
+# the SRAM inputs kept 46 ps of setup or more after routing.
+export SRAM_CLOCK_LEAD = 75
 # Setup slack (ps) kept at the SRAM inputs when the lead is taken from it
 export SRAM_CLOCK_SETUP_RESERVE = 30
 export CLOCK_TREE_SDC_FILES = $(FLOW_SDC_FILE) $(abspath $(FLOW_DIR)/../constraints/rebec_prs_scan.sdc)
