@@ -244,6 +244,7 @@ foreach sram $srams {
   set limit [expr {[sram_lead $sram_name $clock] + $slack - $setup_reserve}]
   set mean [dict get $::register_means $clock]
   move_sram_buffer $sram_buffer [lindex $taps [choose_tap $taps $mean $buffer_delay $clock $limit $limit]]
+  utl::info FLW 956 [format "%s taken down the tree, %.1f ps of setup slack at the goal" $sram_name $slack]
   incr lowered
 }
 if {$lowered > 0} {
