@@ -52,11 +52,9 @@ proc padded_inputs {buffer} {
   while {[llength $nets] > 0 && [dict size $seen] < $cone_limit} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    if {[llength [$net getBTerms]] > 0} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          dict set inputs [$bterm getName] other
-        }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        dict set inputs [$bterm getName] other
       }
     }
     foreach iterm [$net getITerms] {
@@ -117,8 +115,9 @@ note [format "%-34s %7d" "  with inputs of several classes" $mixed]
 # Buffers that the routed wires leave without need
 # With the routed parasitics, a buffer is not needed where taking its delay
 # off every input it pads keeps that input's hold slack at a required value
-# or more, at both corners. Buffers are taken in order of delay, and each one taken
-# lowers the slack left at its inputs. Slew and load changes are ignored.
+# or more, at both corners. Buffers are taken in order of delay, and each one
+# taken lowers the slack left at its inputs. Slew and load changes are
+# ignored.
 if {![info exists ::env(HOLD_SPEF)] || $::env(HOLD_SPEF) eq ""} {
   note "slack by input: not counted, no parasitics given"
   close $report
