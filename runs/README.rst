@@ -104,6 +104,24 @@ edge.
      - hold +3.0 (FF); overflow 209 tracks; DRC 0
      - 15,313
      - ``first_signoff.rst``
+   * - 1.5:1 outline
+     - 2
+     - 98,549
+     - GDS
+     - -5.2
+     - -0.005
+     - hold +2.3 (FF); overflow 137 tracks; DRC 0
+     - 15,313
+     - ``sram_clock.rst``
+   * - SRAMs clocked ahead of their registers
+     - 2
+     - 98,549
+     - GDS
+     - +14.8
+     - 0.0
+     - hold +2.0 (FF); overflow 117 tracks; DRC 0
+     - 15,313
+     - ``sram_clock.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -133,3 +151,6 @@ Records
    * - ``first_signoff.rst``
      - The first detailed routes and whole sign-off run, the reset bypass
        fix, the scan reorder, the SRAM clock buffers and RTL freeze.
+   * - ``sram_clock.rst``
+     - The SRAM clock lead on the register tree, the hold buffers by cause
+       before and after, and the hold margin.
