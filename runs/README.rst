@@ -113,6 +113,24 @@ edge.
      - hold +7.6 (FF); DRC 0
      - 15,313
      - ``eco.rst``
+   * - 1.5:1 outline
+     - 2
+     - 98,549
+     - GDS
+     - -5.2
+     - -0.005
+     - hold +2.3 (FF); overflow 137 tracks; DRC 0
+     - 15,313
+     - ``sram_clock.rst``
+   * - SRAMs clocked ahead of their registers
+     - 2
+     - 98,549
+     - GDS
+     - +14.8
+     - 0.0
+     - hold +2.0 (FF); overflow 117 tracks; DRC 0
+     - 15,313
+     - ``sram_clock.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -148,3 +166,6 @@ Records
    * - ``eco.rst``
      - The kit update ECO end to end on the pre-closure database: banned
        cells replaced, hold padded, changes against the 4% limit.
+   * - ``sram_clock.rst``
+     - The SRAM clock lead on the register tree, the hold buffers by cause
+       before and after, and the hold margin.
