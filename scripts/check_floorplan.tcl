@@ -414,9 +414,12 @@ result [expr {[dict size $stripe_layers] > 0 && [dict size $stray_stripes] == 0}
 
 # Rail feed
 # Along every M2 rail, stacks of its own net may stand no further apart than
-# the M9 pair pitch, nor further from the rail's ends.
+# the M9 pair pitch. At the rail's ends the span may be a pair wider, since
+# the pairs are laid from the channels' middles and not from the core's edges.
 set pair_pitch [expr {[setting FP_PAIR_PITCH] / 12.0}]
 set gap_limit [expr {[info exists ::env(CHECK_RAIL_GAP)] ? $::env(CHECK_RAIL_GAP) : 1.05 * $pair_pitch}]
+set end_limit [expr {$gap_limit + 3.4}]
+set worst_end 0.0
 set worst_gap 0.0
 set worst_rail ""
 set bare_rails 0
@@ -436,15 +439,19 @@ foreach rail $rails {
   lappend points $x1
   for {set i 1} {$i < [llength $points]} {incr i} {
     set gap [expr {[lindex $points $i] - [lindex $points [expr {$i - 1}]]}]
+    if {$i == 1 || $i == [llength $points] - 1} {
+      set worst_end [expr {max($worst_end, $gap)}]
+      continue
+    }
     if {$gap > $worst_gap} {
       set worst_gap $gap
       set worst_rail [format "%s at y %.3f from x %.2f to %.2f" $net_name [expr {$y_dbu / $dbu}] $x0 $x1]
     }
   }
 }
-result [expr {[llength $rails] > 0 && $bare_rails == 0 && $worst_gap <= $gap_limit}] "rail feed" \
-  [format "%d M2 rails, %d without a stack; widest span %.2f um on %s, at most %.2f um wanted" \
-    [llength $rails] $bare_rails $worst_gap $worst_rail $gap_limit]
+result [expr {[llength $rails] > 0 && $bare_rails == 0 && $worst_gap <= $gap_limit && $worst_end <= $end_limit}] "rail feed" \
+  [format "%d M2 rails, %d without a stack; widest span %.2f um between stacks on %s and %.2f um at an end, at most %.2f and %.2f um wanted" \
+    [llength $rails] $bare_rails $worst_gap $worst_rail $worst_end $gap_limit $end_limit]
 
 foreach inst $tables {
   set counts {}
