@@ -81,7 +81,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(STAMP_DIR)/synth
 
 # Floorplan, scan swap, pins and power grid
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/$(DESIGN).v $(SDC_FILE) flow/config.mk $(FLOORPLAN_SETTINGS) \
-	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.csv flow/pdn.tcl tools/tools.mk
+	flow/dont_use.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pin_order.csv flow/pdn.tcl flow/pdn_macro_stacks.tcl tools/tools.mk
 
 $(STAMP_DIR)/floorplan: $(SYNTH_DIR)/$(DESIGN).v FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS),$(FLOW_HOME))

@@ -249,10 +249,13 @@ target, and minor otherwise.
        into it. Register latency spans 56 ps at SS, so a 40 ps lead on the
        mean can be 7 ps at FF against an early register.
      - serious
-     - The lead is measured at FF against each macro's launching registers
-       and set from their latency.
-     - ``runs/sram_clock.rst``: lead by macro at both corners, and hold
-       buffers by cause.
+     - The goal is 75 ps on the mean at the tree stage, which allows for a
+       launching register 12 ps below the mean and for the 7 to 22 ps by
+       which routing clocks the macros earlier. Hold at every macro input is
+       then judged directly: 16 to 46 ps of slack after routing, with 523
+       hold buffers left there.
+     - ``runs/sram_clock.rst``: lead by macro at both corners, hold slack at
+       the macro inputs, and hold buffers by cause.
    * - G5
      - Each stack's M5 and M7 pads are wide metal with 72 nm spacing, so
        the grid takes 19 to 20% of the M5 and M7 tracks and 14% of M3, not

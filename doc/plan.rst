@@ -438,18 +438,28 @@ around it.
 
 The lead is chosen from both sides of the macro. Its inputs have a flat
 50 ps hold check at every corner, and each input comes from one register
-through one multiplexer, about 40 ps at FF. A macro clocked with its
-registers therefore needs hold buffers on nearly every input, and in the
-first routed design, whose macros arrived 25 to 48 ps after the register
-mean at SS, about 5,450 of the 11,841 hold buffers sat there. The same
-input paths use about 200 ps of the 690 ps period at SS, so setup at the
-macro inputs allows a lead of far more than hold needs. At the outputs a
-lead only adds setup slack, and the macro's 218 ps clock-to-output covers
-hold. We aim for a lead of 40 to 80 ps at SS, which keeps about 25 ps or more
-at FF, where every delay is shorter. The lead costs common clock path
-between a register and its macro, so the derate on the part that is not
-shared comes off the gain. The flow reports the lead of every macro against
-the mean register latency of its clock at both corners.
+through one multiplexer, about 60 ps from the register's clock pin at FF. A
+macro clocked with its registers therefore needs hold buffers on nearly
+every input, and in the first design on this outline, whose macros arrived
+22 to 39 ps after the register mean at SS, 7,936 of the 13,263 hold buffers
+sat there. The same input paths use about 200 ps of the 690 ps period at
+SS, so setup allows far more lead than hold needs. At the outputs a lead
+only adds setup slack, and the macro's 218 ps clock-to-output covers hold.
+
+Each macro's clock buffer (a ``BUFx12``) starts at the input of the nearest
+register leaf and climbs the tree one buffer at a time, to the lowest tap
+whose measured arrival puts the macro ``SRAM_CLOCK_LEAD`` (75 ps) ahead of
+the register mean at SS. It stands beside the tree buffer that it taps, so
+the upper net gains one pin near its own route. Setup is then repaired with
+every macro at its new tap, and a macro whose inputs keep less than
+``SRAM_CLOCK_SETUP_RESERVE`` (30 ps) of setup slack goes back down the tree.
+Only the two map tables, whose address comes from the ports through S1, go
+back. The 75 ps goal on placement estimates allows for the register that
+launches into a macro lying up to 12 ps below the mean, and for routing,
+which clocks the macros 7 to 22 ps earlier than the estimates. On the
+routed design the leads are 35 to 103 ps at SS and 17 to 54 ps at FF, hold
+at the macro inputs keeps 16 to 46 ps, and 523 hold buffers are left on
+macro inputs (``runs/sram_clock.rst``).
 
 After the tree the constraints are read again with the tree built, so that
 the port budgets count from the mean arrival, and setup and hold are

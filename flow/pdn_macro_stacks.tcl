@@ -1,0 +1,97 @@
+# Supply stacks over the buffer macros
+# The east-west buses cross the buffers on M6, and every M4 to M9 stack
+# blocks the M6 tracks beside its stripe. A buffer draws 3.5 mW, which half
+# the stacks carry, so each stripe keeps its stacks under every second strap
+# of its net, the next stripe under the others, and no stripe is left bare.
+
+set block [ord::get_db_block]
+set keep_every $::env(BUFFER_STACK_STRIDE)
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach net_name {VDD VSS} {
+    set stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          continue
+        }
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        if {[[$via getBottomLayer] getRoutingLevel] < 4} {
+          continue
+        }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          dict lappend stacks $y $x $wire
+        }
+      }
+    }
+    set row 0
+    foreach y [lsort -integer [dict keys $stacks]] {
+      set column 0
+      set places [dict get $stacks $y]
+      foreach x [lsort -integer -unique [dict keys $places]] {
+        if {($row + $column) % $keep_every != 0} {
+          foreach {place wire} $places {
+            if {$place == $x} {
+              odb::dbSBox_destroy $wire
+              incr removed
+            }
+          }
+        }
+        incr column
+      }
+      incr row
+    }
+  }
+}
+# Patches that the grid builder laid between stack pads are taken off with
+# the last stack that they touch.
+set bucket [expr {[$block getDbUnitsPerMicron]}]
+foreach net_name {VDD VSS} {
+  set vias {}
+  set patches {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        for {set bx [expr {[$wire xMin] / $bucket}]} {$bx <= [$wire xMax] / $bucket} {incr bx} {
+          for {set by [expr {[$wire yMin] / $bucket}]} {$by <= [$wire yMax] / $bucket} {incr by} {
+            dict lappend vias "$bx $by" [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+          }
+        }
+      } elseif {[$wire getWireShapeType] eq "DRCFILL"} {
+        lappend patches $wire
+      }
+    }
+  }
+  foreach patch $patches {
+    set touched 0
+    set keys [list "[expr {[$patch xMin] / $bucket}] [expr {[$patch yMin] / $bucket}]" \
+      "[expr {[$patch xMax] / $bucket}] [expr {[$patch yMax] / $bucket}]"]
+    foreach key $keys {
+      if {![dict exists $vias $key]} {
+        continue
+      }
+      foreach via [dict get $vias $key] {
+        lassign $via x0 y0 x1 y1
+        if {[$patch xMin] <= $x1 && [$patch xMax] >= $x0 && [$patch yMin] <= $y1 && [$patch yMax] >= $y0} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {!$touched} {
+      odb::dbSBox_destroy $patch
+      incr removed
+    }
+  }
+}
+
+utl::info FLW 960 "$removed vias and patches of supply stacks taken off the buffer macros"
