@@ -111,6 +111,32 @@ set drc_key [pending_match *:routing:*]
 result [expr {$markers == 0 || $drc_key ne ""}] "router DRC" \
   "$markers markers in [file tail $::env(CHECK_DRC)][expr {$drc_key ne "" ? ", pending as $drc_key" : ""}]"
 
+# Global route overflow
+# The last overflow line of the global route log counts, since repair and the
+# reroute after it come later in the same log.
+if {[info exists ::env(CHECK_GRT_LOG)] && $::env(CHECK_GRT_LOG) ne ""} {
+  set grt_file [open $::env(CHECK_GRT_LOG)]
+  set overflow ""
+  while {[gets $grt_file line] >= 0} {
+    if {[regexp {GRT-9038\] Overflow: ([0-9]+) tracks} $line -> tracks] ||
+        [regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $line -> tracks]} {
+      set overflow $tracks
+    }
+  }
+  close $grt_file
+  set grt_listed [expr {"grt_overflow" in $pending_keys}]
+  if {$overflow eq ""} {
+    result 0 "global route" "no overflow line in [file tail $::env(CHECK_GRT_LOG)]"
+  } elseif {$grt_listed && $overflow == 0} {
+    result 0 "global route" "0 tracks over, but grt_overflow is listed as pending"
+  } else {
+    result [expr {$overflow == 0 || $grt_listed}] "global route" \
+      "$overflow tracks over the derated capacity[expr {$grt_listed && $overflow > 0 ? ", pending as grt_overflow" : ""}]"
+  }
+} else {
+  puts "SKIP global route: no log given"
+}
+
 # Slack of the final stage
 set timing_file [open $::env(CHECK_TIMING)]
 set rows 0
