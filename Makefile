@@ -471,3 +471,9 @@ picture: $(ORFS_RESULTS)/6_final.gds
 	  $(addprefix --lef ,$(SYNTH_LEFS)) --out $(PICTURE)
 include flow/handoff.mk
 include eco/eco.mk
+
+# Hand-off views of the kit-update ECO database, timed with the updated kit
+.PHONY: handoff-eco
+handoff-eco: $(ECO_DIR)/6_final.gds
+	$(MAKE) --no-print-directory THREADS=$(THREADS) HANDOFF_DB=$(ECO_DIR)/4_final.odb HANDOFF_GDS=$(ECO_DIR)/6_final.gds \
+	  HANDOFF_PLATFORM=$(ECO_KIT) HANDOFF_DIR=build/handoff_eco handoff check-handoff

@@ -638,8 +638,13 @@ Each region is sized from its own synthesized cell area to at most 55% of
 its rows at placement, with 1.2 times the synthesized area for scan flops and
 repair. Inside the outline that 63% sets, the rule asks for 39.7 um more
 width than there is, so all regions are narrowed alike: the west region is
-74.03 um wide. At placement the regions came to 0.549 to 0.560. The miss of a
-few thousandths is listed as open.
+74.03 um wide. The 55% is our own proxy for routability, not a requirement.
+On the closed design the placed densities are 0.576 (west), 0.569 (street)
+and 0.577 (east strip), with the channels at 0.514 to 0.519, because scan,
+the tree and repair grew the cells by more than the 1.2 allowed for. The
+bound would be revised from the routed congestion once global route has no
+overflow; it still has 11 tracks over (``runs/closure.rst``), so the bound
+stands and the miss is listed as open.
 
 Pins follow the interfaces: ``fft_*``, ``core_clk`` and ``core_rst_n`` on the
 west edge around the street, ``pt_*`` on the east edge above the street and

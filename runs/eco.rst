@@ -138,6 +138,74 @@ list (``build/eco/changes.csv``, 10,982 rows) gives the same 1,130 instances.
    * - each ``-bad`` twin
      - failed on its broken input, as it must
 
+Run on the closed design
+------------------------
+
+The ECO then ran on the closed frozen database (commit 0993b1a, the design
+of ``closure.rst``), at the pinned 8 threads, in 4 min 8 s:
+
+.. code-block:: text
+
+   make THREADS=8 kit-update
+   make THREADS=8 eco
+   make THREADS=8 check-eco
+
+The closed design holds 117,625 instances, so the 4% limit is 4,705. Its
+7,603 banned cells are all ``BUFx2`` (679 LVT, 6,539 RVT, 385 SLVT), fewer
+than before because the SRAM clock lead took out half the hold buffers. Each
+became a ``BUFx3``: 3,811 in place, 2,122 shifted one site left, 1,670 left
+to the legaliser, which moved them 1,012 um in all and none more than
+4.4 um. No other cell moved.
+
+.. list-table:: Closed design, WNS in ps, updated kit from the swap on
+   :header-rows: 1
+
+   * - Step
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+     - Changed cells
+   * - frozen, installed kit (flow's final report)
+     - +4.6
+     - +20.1
+     - +166.8
+     - +4.3
+     -
+   * - frozen, updated kit (``make kit-update``)
+     - -0.3
+     - +20.8
+     -
+     -
+     -
+   * - banned cells swapped
+     - -0.3
+     - +20.8
+     - +165.5
+     - +4.7
+     - 7,603
+   * - setup repaired
+     - +4.3
+     - +19.0
+     - +166.1
+     - -0.3
+     - 1
+   * - hold repaired, routed, filled
+     - +4.1
+     - +27.2
+     - +166.1
+     - +7.7
+     - 216
+
+Two endpoints missed setup by 0.3 ps with the updated kit, and one resize
+mended them. That resize cost one FF hold endpoint 0.3 ps, and hold repair
+added 160 buffers and resized 56 cells. The router finished every step with
+no violation. ``changes.csv`` lists 7,820 changes: 7,603 banned
+replacements, 216 for hold and 1 for setup, so 217 instances (0.18% of the
+frozen design) changed beyond the banned replacements. The ECO's own checks
+pass on it: no banned cell, 0.18% changed, macros, pins and die as frozen,
+SLVT 6.93% of logic cells, routing and slack clean.
+
 Run time
 --------
 

@@ -1,0 +1,158 @@
+Closure of the frozen design
+============================
+
+The first whole sign-off run (``first_signoff.rst``) failed on static IR drop
+at the table macros, on M7.W.2 in the supply via stacks and, from memory, on
+the RTL check. This record covers the runs that took the frozen design from
+there to the database that the kit-update ECO starts from: the die redrawn at
+exactly 1.5:1, a new power grid, the SRAMs clocked ahead of their registers,
+and the whole sign-off of the result. Every layout run here was built with
+``make THREADS=8 final`` on the commit named, on a clean build folder for that
+commit's inputs.
+
+Outline
+-------
+
+The frozen die was 310.77 x 208.98 um, 1.487:1, because the 1.5:1 ratio had
+been applied to the core. ``flow/floorplan.mk`` now takes the even row count
+that makes the die, margins included, exactly 1.5:1 on the site grid at the
+same 63% utilization: 754 rows, core 307.53 x 203.58 um, die 311.85 x
+207.90 um (64,833.6 um2, inside the goal of 64,600 to 65,300 um2).
+``make check-floorplan`` holds the die ratio to 1.500 within 0.1%, and its
+failing case on the old outline reads::
+
+   FAIL outline: die 310.770 x 208.980 um, 1.4871:1, 1.500:1 within 0.1% wanted
+
+``place_macro`` snaps the pins of a macro onto the M4 tracks upwards, which
+put the north buffers 36 nm above the core. The floorplan script now moves
+such a macro back by one track.
+
+Power grid
+----------
+
+The first run's drop map (sign-off's ``ir/VDD.voltage.csv``) put the worst
+nodes at the table macros, 30 to 73 mV on VDD. Their current entered at
+six M4-to-M9 stacks each, all at one edge of the macro, because the M9 pairs
+stood 18 um apart and the M8 straps of the table grid covered the other
+net's crossings. The worst standard cells were rows at a channel's macro
+edge, up to 9 um along an 18 nm rail from a stack of their own net. The
+router's own drop analysis (``analyze_power_grid``) with the limits' macro
+powers at 0.7 V, run on the first routed design with each candidate grid
+rebuilt on it, ranked the candidates in seconds each:
+
+.. list-table:: Candidate grids on the first routed design (router's estimate, SS cells, limits' macro power)
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Table macros
+   * - First grid: pairs every 18 um, full-width stacks, M8 over macros
+     - 4.32%
+     - 7.29%
+     - 3.9%
+   * - The same with four-column stacks (the DRC trial alone)
+     - 5.17%
+     - 8.26%
+     - not read
+   * - Pairs every 9 um, three columns, no M8
+     - 2.30%
+     - 2.93%
+     - 0.3%
+   * - Pairs every 4.5 um, three columns, no M8
+     - 2.00%
+     - 1.84%
+     - 0.3%
+
+A horizontal M8 over the rows was tried first. The grid builder makes no via
+between parallel shapes, so every rail under it was left unconnected and the
+builder stopped (``PDN-0179 Unable to repair all channels``). M8 over the
+buffers only cost the other net's stacks there (buffers 1.5% with it, 0.9%
+without), so the grid now has no M8 straps. The pairs stand every 4.5 um
+from the middle of each channel, with three cut columns a stack (the DRC
+fix of the first record). The review of the changed plan (``doc/design_review.rst``,
+G1 to G7) found that the deck's M9.S.8 wants 1 um beside any long M9 edge,
+so the straps became 1.2 um wide and 1 um apart, and that rails along a row
+edge at the macro halo could lose their stacks, so the grid's halo became
+half the cells' halo. ``make check-floorplan`` now holds every M2 rail to
+one pair pitch between stacks of its own net (4.50 um on the routed design,
+5.73 um at the worst rail end against 8.13 um).
+
+Global route then showed horizontal overflow over the buffers, where the
+east-west buses cross on M6 and every M4-to-M9 stack blocks the M6 tracks
+beside its stripe. The buffers draw 3.5 mW each, so a post-grid step
+(``flow/pdn_macro_stacks.tcl``) keeps each stripe's stacks under every second
+strap of its net, in a checkerboard, so that no stripe is left without one.
+
+SRAM clocks
+-----------
+
+``runs/sram_clock.rst`` has the SRAM clock lead: each SRAM's clock buffer
+climbs the register tree to a tap 75 ps ahead of the register mean at SS,
+and setup at the SRAM inputs keeps at least 30 ps. On the closed design the
+leads are 56 to 121 ps at SS and 27 to 59 ps at FF.
+
+Runs
+----
+
+.. list-table:: Routed designs on the 1.5:1 outline (flow's final stage; ps)
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Setup SS
+     - Hold SS
+     - Hold FF
+     - Global route over
+     - Router violations
+   * - First grid, SRAMs at their leaf
+     - 68613c9
+     - -5.2
+     - +19.9
+     - +2.3
+     - 137
+     - 0
+   * - Pairs every 4.5 um, 0.6 um straps
+     - 1d1259e
+     - +8.7
+     - +22.4
+     - +5.9
+     - 16
+     - 0
+   * - 1.2 um straps 1 um apart, half halo
+     - 09d6b68
+     - +6.7
+     - +24.3
+     - +5.1
+     - 37
+     - 0
+   * - SRAMs 75 ps ahead
+     - f481b66
+     - +24.6
+     - +17.4
+     - +2.2
+     - 26
+     - 0
+   * - Buffer stacks in a checkerboard (closed design)
+     - 0993b1a
+     - +4.6
+     - +20.1
+     - +4.3
+     - 11
+     - 0
+
+A third attempt at the overflow, a 45% soft blockage over the street under
+every buffer column, made it worse (29 tracks at global route), so it was
+not kept. The 11 remaining tracks lie one each on gcell edges in the street
+under the right-hand columns of antennas 0 and 2 and over three macros, and
+every such edge has free tracks (``GRT-9010``). The router finishes with no
+violation. They stand in ``signoff/pending`` as ``grt_overflow``.
+
+The closed design carries 7,607 hold buffers (``make hold-buffers``),
+against 13,263 on the first grid with the SRAMs at their leaves: 1,367 on
+SRAM inputs, 2,520 on scan inputs and 3,720 on other paths. On the routed
+wires 5,741 of them could go at a 5 ps margin, because hold is repaired on
+the tree stage's estimates. The region densities at placement stay at 0.576
+(west), 0.569 (street) and 0.577 (east strip) against the plan's 0.55, and
+since global route is not at zero overflow the plan's bound is kept and the
+row stays open.
