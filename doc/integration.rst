@@ -190,7 +190,7 @@ at the typical corner, with the workload's power and 3.5 mW for each
 256x128 and 1.5 mW for each 128x64 macro, fed at the block's M9 pins. Drops
 at successive levels add, so the chip's limit is shared between them: the
 top's own drop to the block's M9 pins must stay within what is left once the
-block's measured drop (see the closure run record) is counted. A strap
+block's measured drop (Closure of the frozen design, section Power grid) is counted. A strap
 carries about 3.8 mA, so a top feed at most every 50 um along each strap
 adds about 0.3% on the strap itself, and a feed at its two ends only would
 add about 9%.
@@ -310,9 +310,16 @@ the port budgets stay as they are, so the abstract should come out the
 same, and the manifests' hashes show whether it does. The top takes new
 timing models, SPEF, netlist and GDS from the ECO database.
 
-The figures of the ECO run are entered here once it is complete: instances
-changed, setup and hold slack at each corner, and the change in the port
-arcs of the timing models between the frozen and the ECO views.
+On the closed frozen design the ECO replaced 7,603 banned cells, all
+``BUFx2`` hold and repair buffers that became ``BUFx3``, and changed 217 more
+instances for timing (216 for hold, 1 for setup), which is 0.18% of the
+frozen design's 117,625 instances against the 4% allowed. Macros, pins and
+outline are untouched, and the abstract LEF of the ECO database is the same
+file as the frozen one's. With the updated kit the ECO database has
++4.1 ps of setup slack at SS and +27.2 ps and +7.7 ps of hold slack at SS and
+FF in the flow's final timing (Kit update ECO record, section Run on the
+closed design). Its whole sign-off run has not been made yet, and the port
+arcs of its timing models have not been compared with the frozen ones.
 
 Known limits and open items
 ---------------------------

@@ -131,6 +131,60 @@ edge.
      - hold +2.0 (FF); overflow 117 tracks; DRC 0
      - 15,313
      - ``sram_clock.rst``
+   * - grid of M9 pairs every 4.5 um, 0.6 um straps
+     - 2
+     - 98,549
+     - GDS
+     - +8.7
+     - 0.0
+     - hold +5.9 (FF); overflow 16 tracks; DRC 0
+     - 15,313
+     - ``closure.rst``
+   * - 1.2 um straps 1 um apart, half grid halo
+     - 2
+     - 98,549
+     - GDS
+     - +6.7
+     - 0.0
+     - hold +5.1 (FF); overflow 37 tracks; DRC 0
+     - 15,313
+     - ``closure.rst``
+   * - the same with the SRAMs 75 ps ahead
+     - 2
+     - 98,549
+     - GDS
+     - +24.6
+     - 0.0
+     - hold +2.2 (FF); overflow 26 tracks; DRC 0
+     - 15,313
+     - ``closure.rst``
+   * - 45% blockage over the street (not kept)
+     - 2
+     - 98,549
+     - global route
+     - +8.5
+     - 0.0
+     - hold +1.1 (FF); overflow 29 tracks
+     - 15,313
+     - ``closure.rst``
+   * - closed design: buffer stacks in a checkerboard
+     - 2
+     - 98,549
+     - GDS, whole sign-off
+     - +4.6
+     - 0.0
+     - hold +4.3 (FF); overflow 11 tracks; DRC 0
+     - 15,313
+     - ``closure.rst``
+   * - kit update ECO on the closed design, updated kit
+     - 2
+     - 98,549
+     - GDS after the ECO
+     - +4.1
+     - 0.0
+     - hold +7.7 (FF); DRC 0
+     - 15,313
+     - ``eco.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -164,8 +218,12 @@ Records
      - The pin order file in place of derived pins, and the first hand-off
        views with their checks.
    * - ``eco.rst``
-     - The kit update ECO end to end on the pre-closure database: banned
-       cells replaced, hold padded, changes against the 4% limit.
+     - The kit update ECO end to end, first on the pre-closure database and
+       then on the closed design: banned cells replaced, hold padded,
+       changes against the 4% limit.
    * - ``sram_clock.rst``
      - The SRAM clock lead on the register tree, the hold buffers by cause
        before and after, and the hold margin.
+   * - ``closure.rst``
+     - The 1.5:1 die, the power grid of M9 pairs every 4.5 um, the buffer
+       stacks against overflow, and the whole sign-off of the closed design.
