@@ -156,3 +156,83 @@ the tree stage's estimates. The region densities at placement stay at 0.576
 (west), 0.569 (street) and 0.577 (east strip) against the plan's 0.55, and
 since global route is not at zero overflow the plan's bound is kept and the
 row stays open.
+
+Whole sign-off run
+------------------
+
+``make THREADS=8 signoff`` ran on the closed design (layout of commit
+0993b1a, sign-off from commit f15468b, six jobs) in 2 h 7 min, with the
+project's own checks after it. The machine's memory stayed under 31 GB for
+the command's tools, and the rtl check passed inside the whole run:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2831 s
+   PASS  slack        54 of 54 items passed, 2534 s
+   PASS  power        4 of 4 items passed, 5237 s
+   FAIL  ir           2 of 4 items passed, 5716 s
+           fail pending/drop/VDD: nothing fails under the pending row rebec_prs:ir:drop/VDD: remove the row
+           fail pending/drop/VSS: nothing fails under the pending row rebec_prs:ir:drop/VSS: remove the row
+   FAIL  drc          3 of 4 items passed, 7464 s
+           fail pending/rule/M7.W.2: nothing fails under the pending row rebec_prs:drc:rule/M7.W.2: remove the row
+   SIGNOFF FAIL rebec_prs (not signed off): 26 passed; failed: ir, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drop and the DRC now pass on the design: the worst drop is 5.49 mV
+(0.78%) on VSS, at an SRAM clock buffer in channel 2, and 4.19 mV (0.60%)
+on VDD, at the descriptor table, against 10.46% and 9.14% before. The deck
+found no marker beyond the classes that stock blocks break (137,499 stock
+markers on 135 of the die's windows, none of M7.W.2 or M9.S.8). The two
+checks failed only because the run read ``signoff/pending`` as it started,
+when it still held the three rows of the first run. Those rows are gone, so
+the next whole run is the one that can pass. Every other check passed.
+
+.. list-table:: Worst slack by mode and corner (ps, sign-off)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func, bist
+     - +12.4
+     - +127.4
+     - +175.8
+     - +21.3
+     - +14.3
+     - +6.7
+   * - shift
+     - +356.7
+     - +461.2
+     - +518.6
+     - +21.3
+     - +14.3
+     - +6.7
+
+Power on the workload is 178.3 mW, of which the SRAMs take 137.2 mW at the
+limits' figures, so power and drop are estimates. Coverage is 99.4% of lines
+and 98.7% of branches, and 93.3% of mutants and 100% of control mutants
+were caught (the same two survivors as before). Clock skew is 38 ps and the
+port registers lie 18 ps from the mean arrival. The own checks passed on the
+same database: ``check-floorplan`` (densities open as ``region_density``),
+``check-scan``, ``scan-shift`` (17 chains, 31,479 bits), ``xcheck`` and
+``vt-share`` (SLVT 6.94% of logic cells). The figures are in
+``runs/signoff.csv``.
+
+Kit update
+----------
+
+``make THREADS=8 kit-update`` on the closed database: 117,625 instances, so
+4,705 may change beyond the banned replacements. With the updated kit,
+setup at SS reads -0.3 ps on two endpoints and hold +20.8 ps, 7,603 banned
+``BUFx2`` are to be replaced, and 27 more instances lie on the failing paths
+(0.02%). The ECO itself, run on the same database, is in ``eco.rst``: 217
+instances changed beyond the banned ones (0.18%).
+
+Not run
+-------
+
+A second whole run with the corrected pending list was not made in this
+round. The ECO database has not been through a whole sign-off run.
