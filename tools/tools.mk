@@ -176,6 +176,7 @@ endef
 # Routed design against the CI targets. $(1) is the database.
 define run_route_check
 	env CHECK_DB=$(abspath $(1)) CHECK_DRC=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
+	    CHECK_GRT_LOG=$(abspath $(ORFS_LOGS))/5_1_grt.log \
 	    CHECK_TIMING=$(abspath $(ORFS_REPORTS))/6_final_timing.rpt CHECK_PENDING=signoff/pending \
 	  $(PNR_EXE) -exit scripts/check_route.tcl
 endef
