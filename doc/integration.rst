@@ -324,14 +324,14 @@ arcs of its timing models have not been compared with the frozen ones.
 Known limits and open items
 ---------------------------
 
-- Static IR drop is not yet within 2%. The whole sign-off run recorded in
-  First detailed route and whole sign-off (section Whole sign-off run) gave
-  10.46% on VDD and 9.14% on VSS at the table macros, and at most 1.7% and
-  2.4% at the standard cells. The macro power there is the limits' figure,
-  so these are estimates. The tables need a denser hook-up to the grid.
-- The same run left 2,924 DRC markers of M7.W.2 on the M7 pads of the
-  supply via stacks. A trial with at most four cut columns a stack passed
-  the DRC check alone and is still to be built into the flow.
+- The closed design is not signed off yet. Its whole sign-off run passed
+  every check of the design, static IR drop (0.60% on VDD, 0.78% on VSS)
+  and DRC included, and failed only on three pending rows that the closure
+  had made stale (Closure of the frozen design, section Whole sign-off run).
+- Global route ends 11 tracks over its derated capacity, one track each on
+  edges in the street and over three macros, all with free tracks, and the
+  router finishes with no violation.
+- The ECO database has not been through a whole sign-off run.
 - The SRAMs have a typical view only, derated by 10% each way. The slow
   and fast models therefore rest on typical SRAM timing.
 - ASAP7 gives one set of extraction rules, so the three SPEF files are the
