@@ -458,6 +458,17 @@ signoff: check-threads final
 	for check in check-floorplan check-scan scan-shift xcheck vt-share; do \
 	  $(MAKE) --no-print-directory THREADS=$(THREADS) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-eco || status=1; \
+	exit $$status
+
+# The kit-update ECO database, after the frozen one: the ECO stage, its own
+# sign-off configuration and its own checks
+.PHONY: signoff-eco
+signoff-eco: check-threads
+	@status=0; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) eco || exit 1; \
+	signoff run signoff/$(DESIGN)-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) check-eco || { echo "signoff: check-eco failed"; status=1; }; \
 	exit $$status
 
 # Floorplan picture for the README, drawn from the routed DEF
