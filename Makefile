@@ -444,7 +444,8 @@ scan-shift-bad: scan-shift-netlist
 # Every stage is rebuilt as needed up to the GDS, then the sign-off command
 # and the project's own checks run. The own checks run even when sign-off
 # fails, and the target fails when any of them does. Six jobs keep the
-# sign-off command's tools inside the machine's memory.
+# sign-off command's tools inside the machine's memory. The recipes call
+# make, so even make -n runs the sign-off command.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_RECORD ?= --record
 

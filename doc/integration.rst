@@ -318,7 +318,9 @@ outline are untouched, and the abstract LEF of the ECO database is the same
 file as the frozen one's. With the updated kit the ECO database has
 +4.1 ps of setup slack at SS and +27.2 ps and +7.7 ps of hold slack at SS and
 FF in the flow's final timing (Kit update ECO record, section Run on the
-closed design). Its whole sign-off run has not been made yet, and the port
+closed design). A sign-off run of its frozen, placement and slack checks
+passed with the updated rules (setup +10.6 ps, hold +7.7 ps at worst). Its
+whole sign-off run has not been made yet, and the port
 arcs of its timing models have not been compared with the frozen ones.
 
 Known limits and open items

@@ -206,6 +206,13 @@ frozen design) changed beyond the banned replacements. The ECO's own checks
 pass on it: no banned cell, 0.18% changed, macros, pins and die as frozen,
 SLVT 6.93% of logic cells, routing and slack clean.
 
+A short sign-off run of the ECO database (``signoff run
+signoff/rebec_prs-eco.toml --only frozen,slack,placement -j 8``) passed
+frozen (5 of 5: ports, logic, pins, pin order and outline as frozen),
+placement (4 of 4) and slack (54 of 54) with the updated extraction rules:
+setup +10.6 ps and hold +7.7 ps at worst over every mode and corner. The
+whole sign-off run of the ECO database has not been made.
+
 Run time
 --------
 
