@@ -489,3 +489,15 @@ include eco/eco.mk
 handoff-eco: $(ECO_DIR)/6_final.gds
 	$(MAKE) --no-print-directory THREADS=$(THREADS) HANDOFF_DB=$(ECO_DIR)/4_final.odb HANDOFF_GDS=$(ECO_DIR)/6_final.gds \
 	  HANDOFF_PLATFORM=$(ECO_KIT) HANDOFF_DIR=build/handoff_eco handoff check-handoff
+
+# Timing models of the ECO database against the frozen database's, arc by
+# arc at each corner: a report, not a check
+.PHONY: compare-models
+compare-models:
+	@test -f build/handoff/manifest.txt && test -f build/handoff_eco/manifest.txt || \
+	  { echo "compare-models: run make handoff and make handoff-eco first"; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/check_views.py compare --top $(DESIGN) --base build/handoff/$(DESIGN)_$$corner.lib \
+	    --other build/handoff_eco/$(DESIGN)_$$corner.lib || exit 1; \
+	done > build/handoff_eco/compare_models.txt; \
+	status=$$?; cat build/handoff_eco/compare_models.txt; exit $$status

@@ -291,6 +291,14 @@ broken copy that must fail:
        clock-to-output arc. Inputs held by case analysis and inputs that
        nothing reads are listed and left out.
      - Slow model with the arcs of ``fft_valid`` moved to ``fab_clk``.
+   * - ``check-handoff-corners``
+     - Every clock-to-output and clock insertion arc is shortest in the
+       fast model and longest in the slow one, each at its first table
+       entry. A model written with several corners loaded takes the slow
+       corner's clock-to-output into the fast model, which hides hold
+       misses at the top; the models are written one corner a session, and
+       this check holds them to it.
+     - The slow model given as the fast one.
    * - ``check-handoff-sdc``
      - Each mode's SDC is read by a fresh ``sta`` with the netlist and the
        slow libraries, with no warning and no error.
@@ -320,8 +328,50 @@ file as the frozen one's. With the updated kit the ECO database has
 FF in the flow's final timing (Kit update ECO record, section Run on the
 closed design). A sign-off run of its frozen, placement and slack checks
 passed with the updated rules (setup +10.6 ps, hold +7.7 ps at worst). Its
-whole sign-off run has not been made yet, and the port
-arcs of its timing models have not been compared with the frozen ones.
+whole sign-off run has not been made yet.
+
+The ECO's timing models have the same pins and arcs as the frozen ones.
+``make compare-models`` takes each arc's first table entry (the smallest
+input slew and load) in the ECO model less the frozen one, on the views
+built by ``make handoff`` and ``make handoff-eco`` from the two databases
+of the Kit update ECO record (section Run on the closed design), in ps:
+
+.. list-table:: ECO model less frozen model, ps (min / mean / max)
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - Slow
+     - Typical
+     - Fast
+   * - input setup
+     - 478
+     - -28.8 / -8.0 / +44.5
+     - -17.7 / -5.0 / +32.0
+     - -11.7 / -3.2 / +22.9
+   * - input hold
+     - 474
+     - -41.8 / +6.5 / +22.5
+     - -27.3 / +4.2 / +14.6
+     - -21.7 / +2.7 / +10.0
+   * - clock to output
+     - 740
+     - -42.3 / +1.7 / +35.1
+     - -29.7 / +1.3 / +24.0
+     - -23.1 / +1.1 / +19.0
+   * - clock insertion
+     - 8
+     - +0.4 / +1.1 / +1.7
+     - +0.3 / +0.7 / +1.3
+     - +0.3 / +0.6 / +1.0
+
+Port paths run through the hold buffers that the ECO replaced or added,
+and through wires on M2 to M5 whose capacitance rose by 12%, so single
+arcs move by up to 45 ps either way while the means move by a few ps. A
+top that was timed on the frozen models must be timed again on the ECO's:
+the largest rises at slow are the setup of ``test_si[10]`` (+44.5 ps), the
+hold of ``fft_prb[2]`` (+22.5 ps) and the clock-to-output of ``pt_data[84]``
+(+35.1 ps). The clock insertion rises by under 2 ps.
 
 Known limits and open items
 ---------------------------

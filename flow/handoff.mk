@@ -46,7 +46,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v \
 HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/model/$(DESIGN)_$(HANDOFF_MODEL_MODE).sdc
 
 .PHONY: handoff check-handoff check-handoff-lef check-handoff-lef-bad check-handoff-liberty \
-	check-handoff-liberty-bad check-handoff-sdc check-handoff-sdc-bad
+	check-handoff-liberty-bad check-handoff-corners check-handoff-corners-bad check-handoff-sdc check-handoff-sdc-bad
 
 handoff: $(HANDOFF_DIR)/manifest.txt
 
@@ -101,7 +101,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 	cat $@
 
 # Checks of the views
-check-handoff: check-handoff-lef check-handoff-liberty check-handoff-sdc
+check-handoff: check-handoff-lef check-handoff-liberty check-handoff-corners check-handoff-sdc
 
 check-handoff-lef: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v
 	python3 scripts/check_views.py lef --lef $(HANDOFF_DIR)/$(DESIGN).lef --netlist $(HANDOFF_DIR)/$(DESIGN).v --top $(DESIGN)
@@ -140,6 +140,26 @@ check-handoff-liberty-bad: $(HANDOFF_DIR)/$(DESIGN)_slow.lib $(HANDOFF_MODEL_SDC
 	  echo "check-handoff-liberty-bad: the check failed on the moved arcs, as it must"; \
 	else \
 	  cat $(HANDOFF_DIR)/bad/moved_arcs.log; echo "check-handoff-liberty-bad: the check failed for another reason"; exit 1; \
+	fi
+
+# Each model is written in a session of its own corner. A model written with
+# several corners loaded takes the slow corner's clock-to-output into the
+# fast model, which would hide hold misses at the top: every clock-to-output
+# and insertion arc must rise from the fast to the typical to the slow model.
+check-handoff-corners: $(HANDOFF_LIBERTY)
+	python3 scripts/check_views.py corners --top $(DESIGN) --fast $(HANDOFF_DIR)/$(DESIGN)_fast.lib \
+	  --typical $(HANDOFF_DIR)/$(DESIGN)_typical.lib --slow $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+
+# The same check with the slow model given as the fast one, which must fail.
+check-handoff-corners-bad: $(HANDOFF_LIBERTY)
+	@mkdir -p $(HANDOFF_DIR)/bad
+	@if python3 scripts/check_views.py corners --top $(DESIGN) --fast $(HANDOFF_DIR)/$(DESIGN)_slow.lib \
+	    --typical $(HANDOFF_DIR)/$(DESIGN)_typical.lib --slow $(HANDOFF_DIR)/$(DESIGN)_slow.lib > $(HANDOFF_DIR)/bad/slow_as_fast.log 2>&1; then \
+	  cat $(HANDOFF_DIR)/bad/slow_as_fast.log; echo "check-handoff-corners-bad: the check passed a fast model with the slow delays"; exit 1; \
+	elif grep '^model corners failed' $(HANDOFF_DIR)/bad/slow_as_fast.log; then \
+	  echo "check-handoff-corners-bad: the check failed on the fast model with the slow delays, as it must"; \
+	else \
+	  cat $(HANDOFF_DIR)/bad/slow_as_fast.log; echo "check-handoff-corners-bad: the check failed for another reason"; exit 1; \
 	fi
 
 # Each mode's SDC read into a fresh timer with the netlist and the slow

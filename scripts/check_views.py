@@ -323,6 +323,96 @@ def check_liberty(args):
     return report("liberty arcs", faults, "every constrained port has its arcs in every model")
 
 
+# Arc values of timing models
+
+TABLES = {"cell_rise", "cell_fall", "rise_constraint", "fall_constraint"}
+# Arcs whose earliest figure matters; the others keep their latest
+EARLY = HOLD | {"min_clock_tree_path"}
+
+
+def arc_values(library, cell_name):
+    """Return {(pin, related pin, timing type, table): value} with each table's first entry,
+    the smallest input slew and load, taken over every timing group of that arc."""
+    cells = [group for group in library["groups"] if group["type"] == "cell" and group["args"] == [cell_name]]
+    if len(cells) != 1:
+        raise ViewError(f"library {library['args']}: {len(cells)} cells named {cell_name}")
+    values = {}
+
+    def collect(group):
+        for child in group["groups"]:
+            if child["type"] == "bus":
+                collect(child)
+            elif child["type"] == "pin":
+                for timing in (entry for entry in child["groups"] if entry["type"] == "timing"):
+                    kind = timing["attributes"].get("timing_type", "combinational")
+                    related = timing["attributes"].get("related_pin", "")
+                    for table in (entry for entry in timing["groups"] if entry["type"] in TABLES):
+                        rows = table["attributes"].get("values")
+                        if not rows:
+                            raise ViewError(f"pin {child['args']}: {kind} {table['type']} has no values")
+                        first = float(rows[0].split(",")[0])
+                        for name in child["args"]:
+                            key = (name, related, kind, table["type"])
+                            if key in values:
+                                first = min(first, values[key]) if kind in EARLY else max(first, values[key])
+                            values[key] = first
+
+    collect(cells[0])
+    if not values:
+        raise ViewError(f"library {library['args']}: no timing tables")
+    return values
+
+
+def check_corners(args):
+    """Clock-to-output and clock insertion rise from the fast to the typical to the slow model."""
+    models = [(name, arc_values(read_liberty(path), args.top)) for name, path in
+              (("fast", args.fast), ("typical", args.typical), ("slow", args.slow))]
+    faults = []
+    keys = set(models[0][1])
+    for name, values in models[1:]:
+        if set(values) != keys:
+            faults.append(f"the {name} model has {len(set(values) ^ keys)} arcs that the fast model has not, or the reverse")
+    timed = sorted(key for key in keys if key[2] in CLOCK_TO_OUTPUT | CLOCK_TREE)
+    ratios = []
+    for key in timed:
+        figures = [values.get(key) for _, values in models]
+        if None in figures:
+            continue
+        if not figures[0] < figures[1] < figures[2]:
+            faults.append(f"{key[0]} {key[2]} {key[3]} from {key[1] or 'the clock'}: "
+                          f"fast {figures[0]:.1f}, typical {figures[1]:.1f}, slow {figures[2]:.1f} ps")
+        elif figures[0] > 0:
+            ratios.append(figures[2] / figures[0])
+    if not timed:
+        faults.append("no clock-to-output arc to compare")
+    if ratios:
+        print(f"model corners: {len(timed)} clock-to-output and insertion arcs, slow over fast "
+              f"{min(ratios):.2f} to {max(ratios):.2f}")
+    return report("model corners", faults, "every clock-to-output and insertion arc is fastest in the fast model "
+                  "and slowest in the slow one")
+
+
+def compare_models(args):
+    """Arc by arc, the other model less the base model, summed up by arc type."""
+    base = arc_values(read_liberty(args.base), args.top)
+    other = arc_values(read_liberty(args.other), args.top)
+    faults = [f"arc {' '.join(key)} is only in the {'base' if key in base else 'other'} model"
+              for key in sorted(set(base) ^ set(other))]
+    groups = {"setup": SETUP, "hold": HOLD, "clock to output": CLOCK_TO_OUTPUT, "clock insertion": CLOCK_TREE}
+    print(f"models compared: {args.other} less {args.base}, first table entry of each arc, ps")
+    print(f"{'arcs':<16} {'count':>6} {'min':>8} {'mean':>8} {'max':>8}  worst")
+    for label, kinds in groups.items():
+        deltas = sorted((other[key] - base[key], key) for key in set(base) & set(other) if key[2] in kinds)
+        if not deltas:
+            faults.append(f"no {label} arc in the models")
+            continue
+        worst = max(deltas, key=lambda item: abs(item[0]))
+        mean = sum(delta for delta, _ in deltas) / len(deltas)
+        print(f"{label:<16} {len(deltas):>6} {deltas[0][0]:>8.1f} {mean:>8.1f} {deltas[-1][0]:>8.1f}  "
+              f"{worst[1][0]} {worst[1][3]} ({base[worst[1]]:.1f} to {other[worst[1]]:.1f})")
+    return report("model comparison", faults, "both models have the same arcs")
+
+
 def report(name, faults, passed):
     for fault in faults[:20]:
         print(f"FAIL {fault}")
@@ -345,9 +435,18 @@ def main():
     liberty.add_argument("--netlist", required=True)
     liberty.add_argument("--top", required=True)
     liberty.add_argument("liberty", nargs="+")
+    corners = commands.add_parser("corners", help="clock-to-output arcs of the three models in corner order")
+    corners.add_argument("--top", required=True)
+    for corner in ("fast", "typical", "slow"):
+        corners.add_argument(f"--{corner}", required=True)
+    compare = commands.add_parser("compare", help="arcs of one model against another's")
+    compare.add_argument("--top", required=True)
+    compare.add_argument("--base", required=True)
+    compare.add_argument("--other", required=True)
     args = parser.parse_args()
+    commands = {"lef": check_lef, "liberty": check_liberty, "corners": check_corners, "compare": compare_models}
     try:
-        return check_lef(args) if args.command == "lef" else check_liberty(args)
+        return commands[args.command](args)
     except (ViewError, OSError, UnicodeDecodeError, ValueError) as error:
         print(f"check views: {error}", file=sys.stderr)
         return 1
