@@ -638,7 +638,7 @@ Each region is sized from its own synthesized cell area to at most 55% of
 its rows at placement, with 1.2 times the synthesized area for scan flops and
 repair. Inside the outline that 63% sets, the rule asks for 39.7 um more
 width than there is, so all regions are narrowed alike: the west region is
-74.03 um wide. The 55% is the plan's own proxy for routability, not a requirement.
+74.03 um wide. The 55% is our own proxy for routability, not a requirement.
 On the closed design the placed densities are 0.576 (west), 0.569 (street)
 and 0.577 (east strip), with the channels at 0.514 to 0.519, because scan,
 the tree and repair grew the cells by more than the 1.2 allowed for. The
@@ -722,7 +722,7 @@ Banned cells
 ~~~~~~~~~~~~
 
 The release bans every SLVT flip-flop and the lowest drive strength of each
-inverter, buffer, NAND and NOR in all Vts. It is read as follows.
+inverter, buffer, NAND and NOR in all Vts. We read it as follows.
 
 A family is a set of cells that differ only in drive, which in the kit's
 names is the stem before the drive (``NAND2`` in ``NAND2xp33``,
@@ -732,7 +732,7 @@ inverse or the copy of its one input, or the NAND or NOR of all its inputs,
 loses its lowest drive. The lowest drive is the lowest that the kit holds
 with both a Liberty and a LEF view, whether or not the flow may use it, and
 it is banned in each Vt (L, R, SL and SRAM). Where a reading is still open,
-the one that bans more is taken.
+we take the one that bans more.
 
 .. list-table::
    :header-rows: 1

@@ -2,11 +2,11 @@ Kit update ECO
 ==============
 
 Once the frozen design closes, the ASAP7 kit owner issues a release that
-bans some cells and raises the capacitance of M2 to M5 by 12%. It is applied
+bans some cells and raises the capacitance of M2 to M5 by 12%. We apply it
 with ``scripts/kit_update.py`` to a copy of the installed platform
 (``build/kit/asap7_update``), in both the placement-stage layer RC
-(``setRC.tcl``) and the extraction rules (``rcx_patterns.rules``), and an
-ECO on the frozen database brings the routed design back to every target.
+(``setRC.tcl``) and the extraction rules (``rcx_patterns.rules``), and bring
+the routed design back to every target by an ECO on the frozen database.
 
 Banned cells
 ------------

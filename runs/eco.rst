@@ -99,7 +99,7 @@ than it keeps in hand for coupling and variation:
    ECO 3_hold: 1130 changed cells, 2173 nets to route again
    ECO 3_hold: 0 router violations
 
-That padding was kept. It costs 0.9% of the instances against the 4% limit,
+We kept that padding. It costs 0.9% of the instances against the 4% limit,
 and it lifts FF hold from +1.7 ps, thinner than the +3.5 ps that the last
 sign-off read, to +7.6 ps.
 

@@ -1,8 +1,8 @@
 Pin order and first hand-off views
 ==================================
 
-The pin placement moved from derived positions to a pin order file, and the
-hand-off views were built and checked once, both on the 311.85 x 207.90 um
+We moved the pin placement from derived positions to a pin order file, and
+built and checked the hand-off views once, both on the 311.85 x 207.90 um
 die. Everything ran at 4 threads.
 
 Pin order
@@ -70,7 +70,7 @@ modes are.
 Views with the updated platform
 -------------------------------
 
-To try the path that the ECO views will take, the same database was built
+To try the path that the ECO views will take, we built the same database
 once more with ``HANDOFF_PLATFORM`` set to a platform copy made by
 ``scripts/kit_update.py`` and ``HANDOFF_DIR`` set to a folder of its own.
 That took 2 min 2 s, and all three checks passed.

@@ -3,7 +3,7 @@ Kit update, first measurement
 
 The coming ASAP7 kit release bans every SLVT flip-flop and the lowest drive of
 each inverter, buffer, NAND and NOR in every Vt, and raises the capacitance of
-M2 to M5 by 12%. It was applied with ``scripts/kit_update.py`` to a copy of the
+M2 to M5 by 12%. We applied it with ``scripts/kit_update.py`` to a copy of the
 platform in ``build/kit/asap7_update`` and timed the newest placed database
 (``build/route/orfs/results/asap7/rebec_prs/base/3_place.odb``, SHA-256
 ``7878157b5711``) with the placement-stage parasitics of both kits. The
@@ -105,8 +105,8 @@ The design holds 1,470 banned instances, all ``BUFx2`` (465 LVT, 723 RVT and
 282 SLVT). The flow already bars every ``xp`` cell and all RVT and SLVT
 flip-flops, so no other banned cell appears. With no failing endpoint, the ECO
 touches only these buffers. To see how fast that grows if routing takes more
-slack, the cells that drive the worst path to every endpoint under a margin
-were also counted:
+slack, we also counted the cells that drive the worst path to every endpoint
+under a margin:
 
 .. list-table::
    :header-rows: 1
