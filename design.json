@@ -81,6 +81,7 @@
       "+test=bist_every +fault_macro=u_macro +fault_addr=100 +fault_bit=37",
       "+test=errors",
       "+test=tables",
+      "+test=map_stream",
       "+test=descriptors"
     ]
   },

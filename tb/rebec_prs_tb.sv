@@ -1861,6 +1861,61 @@ module rebec_prs_tb;
     fft_flush();
   endtask
 
+  // Map word of a later PRB range rewritten while a symbol streams with no gap
+  task automatic test_map_stream();
+    int ticket;
+    logic [31:0] data;
+    logic error;
+    realtime committed;
+    bring_up();
+
+    write_descriptor(6, desc_word0(0, 96, 1, 0, 14'h10, 77, 0, 0), desc_word1(0, 0, 0, 0));
+    write_map_symbol(0, 4, '0);
+    arm_bank(0, 40, 2, 64'h40);
+    lead_in(40, 1);
+    capture_slot = 2;
+    capture_symbol = 4;
+    capture_seen = '0;
+    expect_pattern(6, prb_range(0, 95));
+
+    // At two lanes only PRS REs need two cycles, and comb 4 keeps them four
+    // apart, so the other beats fill every cycle. The classifier then reads
+    // the map once per word and leaves the port free in all other cycles.
+    min_spacing = 1;
+    committed = 0;
+    fork
+      push_symbol(40, 2, 4, 0, 96, 1, 32'h7171, 1'b0);
+      begin
+        wait_core(12 * 8);
+        reg_write(TABLE_MAP0 + 13'(8 * (36 + 2)), 32'h5555_5555, 1'b0, "map low half");
+        u_ahb.issue(TABLE_MAP0 + 13'(8 * (36 + 2) + 4), 1'b1, 32'h5555_5555, ticket);
+        u_ahb.collect(ticket, data, error);
+        if (error) fail("map write during the symbol got ERROR");
+        committed = u_ahb.result_finished[ticket % 256];
+      end
+    join
+    fft_flush();
+    wait_core(20);
+    min_spacing = 4 / lanes;
+
+    note($sformatf("map word 38 written by %t, its first beat at %t", committed,
+                   capture_time[12 * 64]));
+    if (committed > capture_time[12 * 64])
+      fail("map write to a word not yet read waited for the stream to end");
+    for (int index = 0; index < 96 * 12; index++) begin
+      logic expected;
+      expected = index >= 12 * 64 && index % 4 == 0;
+      if (!capture_seen[index]) begin
+        fail($sformatf("beat %0d of the captured symbol not seen", index));
+        break;
+      end
+      if (capture_puncture[index] !== expected)
+        fail($sformatf("prb %0d sc %0d: puncture %b, expected %b after the map write", index / 12,
+                       index % 12, capture_puncture[index], expected));
+    end
+    wait_drained(6, 8000);
+  endtask
+
   // Directed part of the collision run
   task automatic test_collisions_directed();
     bring_up();
@@ -2153,6 +2208,7 @@ module rebec_prs_tb;
       "bist_fault": test_bist_fault();
       "bist_every": test_bist_every();
       "descriptors": play_case("descriptors");
+      "map_stream": test_map_stream();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
