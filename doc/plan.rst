@@ -817,6 +817,9 @@ to exactly eight cycles through the pass-through. The runs, each selected by
        during completion, DONE only after the drain.
    * - ``tables``
      - Table halves, map writes against the classifier, DONE clear rules.
+   * - ``map_stream``
+     - One symbol at one beat per cycle, with a later map word of the
+       armed bank rewritten while the first word is in use.
    * - ``descriptors``
      - All 64 descriptors over two slots, two repetitions each, with symbols
        cut short, contexts retiring together and a final RE followed at once
@@ -826,9 +829,8 @@ to exactly eight cycles through the pass-through. The runs, each selected by
        reporting it.
 
 The sign-off command runs the bench in Verilator, draws mutants of the RTL,
-and from RTL freeze on measures coverage. Two drawn mutants are not caught,
-and no test at the ports can catch them: one shortens the settle of
-CLEAR_BUSY after CLEAR_START by two core cycles, and one changes when a held
-map word is reused in a way that only a map write racing a map read could
-show. Any two register accesses reach the core at least one handshake round
-trip apart, about 18 core cycles, so neither window can be observed.
+and from RTL freeze on measures coverage. One drawn mutant is not caught,
+and no test at the ports can catch it: it shortens the settle of CLEAR_BUSY
+after CLEAR_START by two core cycles. Any two register accesses reach the
+core at least one handshake round trip apart, about 18 core cycles, so its
+window cannot be observed.

@@ -61,11 +61,28 @@ STATUS.ACTIVE during an armed symbol, the same stuck bit in every macro model
 and contexts retiring together (``descriptors``). Each was seen to fail on
 its mutant, built from the sign-off command's own mutated netlist.
 
-Two mutants survive. One shortens the settle of CLEAR_BUSY after CLEAR_START
-from three cycles to one, and one changes when the held map word is reused
-in a way that only a map write racing a map read could show. Two register
-accesses reach the core at least one handshake round trip apart, about 18
-core cycles, so no test at the ports can see either window.
+Two mutants of that draw survived. Mutant 22 keeps the input stage's tag of
+the last beat at zero, so every beat whose slot tag is not zero counts as a
+new slot and the classifier reads the map macro on every beat instead of once
+per word. No run showed it, because every test spaced its beats two cycles
+apart at two lanes and a map write always found a free cycle between them.
+The ``map_stream`` run streams one 96-PRB symbol (frame 40, slot 2) at one
+beat per cycle. Its resource is on comb 4, so PRS REs stay four cycles apart.
+While the first map word is in use, the run writes the word for PRBs 64 to 95
+to code 1. The RTL commits the write within a few cycles and punctures every
+comb RE of those PRBs. Built from the sign-off command's mutated netlist,
+mutant 22 held the write back until the symbol had ended, and the run failed:
+
+.. code-block:: text
+
+   BENCH FAIL map_stream: 97 checks failed, the first: map write to a word not yet read waited for the stream to end
+
+The run takes 0.3 s. The mutant check itself was not run again.
+
+The other survivor shortens the settle of CLEAR_BUSY after CLEAR_START from
+three cycles to one. Two register accesses reach the core at least one
+handshake round trip apart, about 18 core cycles, so no test at the ports can
+see that window.
 
 Run time
 --------
@@ -74,3 +91,7 @@ All ten runs took 44.5 s together in the sign-off command's bench check with
 four runs in parallel on a loaded machine (workload 29.6 s), and 31 s on a
 quieter one. The limit is 40 s, so the workload is the run to shorten if the
 time grows.
+
+With ``map_stream`` the eleven runs took 45.2 s together on a loaded machine
+(load average near 10), of which ``map_stream`` took 0.3 s and the workload
+28.4 s. The sign-off command notes the total as over the 40 s limit.
