@@ -326,9 +326,10 @@ outline are untouched, and the abstract LEF of the ECO database is the same
 file as the frozen one's. With the updated kit the ECO database has
 +4.1 ps of setup slack at SS and +27.2 ps and +7.7 ps of hold slack at SS and
 FF in the flow's final timing (Kit update ECO record, section Run on the
-closed design). A sign-off run of its frozen, placement and slack checks
-passed with the updated rules (setup +10.6 ps, hold +7.7 ps at worst). Its
-whole sign-off run has not been made yet.
+closed design). Its whole sign-off run with the updated extraction rules
+gave SIGNOFF PASS: setup +10.6 ps and hold +7.7 ps at worst over every mode
+and corner, static drop 0.79% on VSS, and no DRC class beyond stock (Kit
+update ECO record, section Whole sign-off run).
 
 The ECO's timing models have the same pins and arcs as the frozen ones.
 ``make compare-models`` takes each arc's first table entry (the smallest
@@ -376,14 +377,12 @@ hold of ``fft_prb[2]`` (+22.5 ps) and the clock-to-output of ``pt_data[84]``
 Known limits and open items
 ---------------------------
 
-- The closed design is not signed off yet. Its whole sign-off run passed
-  every check of the design, static IR drop (0.60% on VDD, 0.78% on VSS)
-  and DRC included, and failed only on three pending rows that the closure
-  had made stale (Closure of the frozen design, section Whole sign-off run).
+- Both databases gave SIGNOFF PASS in their whole runs (Closure of the
+  frozen design, section Signed-off run, and Kit update ECO record, section
+  Whole sign-off run). The release runs have not been made yet.
 - Global route ends 11 tracks over its derated capacity, one track each on
   edges in the street and over three macros, all with free tracks, and the
   router finishes with no violation.
-- The ECO database has not been through a whole sign-off run.
 - The SRAMs have a typical view only, derated by 10% each way. The slow
   and fast models therefore rest on typical SRAM timing.
 - ASAP7 gives one set of extraction rules, so the three SPEF files are the

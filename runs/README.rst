@@ -185,6 +185,24 @@ edge.
      - hold +7.7 (FF); DRC 0
      - 15,313
      - ``eco.rst``
+   * - closed design from a fresh clone of 5348797, SIGNOFF PASS
+     - 2
+     - 98,549
+     - GDS, whole sign-off
+     - +4.6
+     - 0.0
+     - hold +4.3 (FF); overflow 11 tracks; DRC 0
+     - 15,313
+     - ``closure.rst``
+   * - kit update ECO of that clone, updated kit, SIGNOFF PASS
+     - 2
+     - 98,549
+     - GDS after the ECO, whole sign-off
+     - +4.1
+     - 0.0
+     - hold +7.7 (FF); DRC 0
+     - 15,313
+     - ``eco.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -220,10 +238,11 @@ Records
    * - ``eco.rst``
      - The kit update ECO end to end, first on the pre-closure database and
        then on the closed design: banned cells replaced, hold padded,
-       changes against the 4% limit.
+       changes against the 4% limit, and the ECO database's whole sign-off.
    * - ``sram_clock.rst``
      - The SRAM clock lead on the register tree, the hold buffers by cause
        before and after, and the hold margin.
    * - ``closure.rst``
      - The 1.5:1 die, the power grid of M9 pairs every 4.5 um, the buffer
-       stacks against overflow, and the whole sign-off of the closed design.
+       stacks against overflow, and the whole sign-off runs of the closed
+       design, the second of which passed.

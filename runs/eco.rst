@@ -210,11 +210,78 @@ A short sign-off run of the ECO database (``signoff run
 signoff/rebec_prs-eco.toml --only frozen,slack,placement -j 8``) passed
 frozen (5 of 5: ports, logic, pins, pin order and outline as frozen),
 placement (4 of 4) and slack (54 of 54) with the updated extraction rules:
-setup +10.6 ps and hold +7.7 ps at worst over every mode and corner. The
-whole sign-off run of the ECO database has not been made.
+setup +10.6 ps and hold +7.7 ps at worst over every mode and corner.
 
-Run time
---------
+Whole sign-off run
+------------------
+
+``make THREADS=8 signoff`` on a fresh clone of commit 5348797 builds the
+frozen database, signs it off (``closure.rst``, section Signed-off run) and
+goes on with ``make signoff-eco``: the ECO stage (4 min), ``signoff run
+signoff/rebec_prs-eco.toml -j 6 --record`` (2 h 21 min) and ``make
+check-eco``. The ECO stage gave the same 7,820 changes as the run above.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 848 s
+   PASS  slack        54 of 54 items passed, 2722 s
+   PASS  ir           2 of 2 items passed, 6886 s
+           drop/VDD: 0.59843 % (at most 2), 4.19 mV at u_control.u_desc_table.u_ram.u_macro
+           drop/VSS: 0.79343 % (at most 2), 5.55 mV at clkbuf_sram_3
+   PASS  drc          3 of 3 items passed, 8160 s
+   PASS  goals        6 of 6 items passed, 0 s
+           eco_added_removed_pct: 0.13605 (at most 4)
+   SIGNOFF PASS rebec_prs-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures, frozen design and ECO database
+   :header-rows: 1
+
+   * - Figure
+     - Frozen, installed kit
+     - ECO, updated kit
+   * - Setup SS, func and bist (ps)
+     - +12.4
+     - +10.6
+   * - Setup SS, shift (ps)
+     - +356.7
+     - +352.7
+   * - Hold SS / TT / FF (ps)
+     - +21.3 / +14.3 / +6.7
+     - +27.1 / +14.3 / +7.7
+   * - Static drop VDD / VSS
+     - 0.60% / 0.78%
+     - 0.60% / 0.79%
+   * - Power on the workload (mW, estimate)
+     - 178.3
+     - 179.0
+   * - DRC markers beyond stock
+     - 0
+     - 0
+   * - Placed cells
+     - 117,606
+     - 117,766
+   * - Wire length (m)
+     - 1.087
+     - 1.088
+
+The 12% more capacitance on M2 to M5 and the wider replacements cost 1.8 ps
+of setup at SS, and the hold buffers that the ECO added lift FF hold by
+1 ps. Every other check of the design passed as on the frozen run: LVS,
+equivalence, the RTL match, crossings, gate-level simulation, coverage
+(99.4% and 98.7%) and mutants (93.3% and 100%). The command counts 160
+added and no removed cells (0.14%) for the goal, and 7,604 resized and
+3,808 moved cells, which it does not tell from banned replacements.
+
+``make check-eco`` then passed on the same database: no banned cell of the
+90, 217 instances (0.18%) changed beyond the 7,547 plain banned
+replacements (160 added, 57 resized, none moved), macros, 616 pins and die
+as frozen, and SLVT 6.93% of logic cells. Its route check found every net
+routed with no router marker and slack clean, and left out the global
+route item, since the ECO routes incrementally and writes no global route
+log.
+
+Run time of the development run
+-------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +302,8 @@ Run time
 The whole ECO took 3 min 18 s, and the updated kit copy and the replacement
 table another 40 s before it.
 
-Sign-off checks
----------------
+Sign-off checks of the development run
+--------------------------------------
 
 Only short checks of ``signoff/rebec_prs-eco.toml`` were run, each with its
 own output folder, with the frozen copy given as ``-D frozen=build/frozen``:
@@ -276,6 +343,4 @@ with the synthesis stages of the same build as hints:
 Not run
 -------
 
-No whole sign-off was run on the ECO database, so its slack, DRC, LVS and
-drop are not judged by the command yet. The ECO has not been run on the
-frozen database or at 8 threads.
+``signoff run --release`` has not been run on either configuration yet.
