@@ -77,7 +77,10 @@ mutant 22 held the write back until the symbol had ended, and the run failed:
 
    BENCH FAIL map_stream: 97 checks failed, the first: map write to a word not yet read waited for the stream to end
 
-The run takes 0.3 s. The mutant check itself was not run again.
+The run takes 0.3 s. The sign-off command's own mutant check, run with
+``--only lock,design,bench,coverage,mutants`` on commit 06ba494, then caught
+29 of 30 mutants (96.7%) and 20 of 20 in control logic, with mutant 21 the
+only survivor. In that run the eleven runs of the bench took 51 s together.
 
 The other survivor shortens the settle of CLEAR_BUSY after CLEAR_START from
 three cycles to one. Two register accesses reach the core at least one
