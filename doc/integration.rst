@@ -379,7 +379,8 @@ Known limits and open items
 
 - Both databases gave SIGNOFF PASS in their whole runs (Closure of the
   frozen design, section Signed-off run, and Kit update ECO record, section
-  Whole sign-off run). The release runs have not been made yet.
+  Whole sign-off run), and again in the release runs of release 1.0
+  (Release 1.0 record).
 - Global route ends 11 tracks over its derated capacity, one track each on
   edges in the street and over three macros, all with free tracks, and the
   router finishes with no violation.

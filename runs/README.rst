@@ -203,6 +203,24 @@ edge.
      - hold +7.7 (FF); DRC 0
      - 15,313
      - ``eco.rst``
+   * - release 1.0, closed design, ``signoff run --release``, SIGNOFF PASS
+     - 2
+     - 98,549
+     - GDS, release run
+     - +4.6
+     - 0.0
+     - hold +4.3 (FF); overflow 11 tracks; DRC 0
+     - 15,313
+     - ``release.rst``
+   * - release 1.0, ECO database, ``signoff run --release``, SIGNOFF PASS
+     - 2
+     - 98,549
+     - GDS after the ECO, release run
+     - +4.1
+     - 0.0
+     - hold +7.7 (FF); DRC 0
+     - 15,313
+     - ``release.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -246,3 +264,6 @@ Records
      - The 1.5:1 die, the power grid of M9 pairs every 4.5 um, the buffer
        stacks against overflow, and the whole sign-off runs of the closed
        design, the second of which passed.
+   * - ``release.rst``
+     - Release 1.0: the release runs of the sign-off command on the frozen
+       and the ECO database, and what stays open.

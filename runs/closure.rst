@@ -251,6 +251,11 @@ signoff`` runs after the command passed on the same database:
 core and 115 fabric samples, no unknown output) and ``vt-share`` (6.94%).
 This is the frozen design from which the ECO starts.
 
+The release run, ``signoff run signoff/rebec_prs.toml --release -j 6`` on
+commit b0303f3 with the same database, gave "SIGNOFF PASS rebec_prs: 29
+passed" in 1 h 49 min, with the same figures and the record check passing
+against ``runs/signoff.csv`` (``release.rst``).
+
 Kit update
 ----------
 

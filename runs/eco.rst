@@ -340,7 +340,9 @@ with the synthesis stages of the same build as hints:
    eqcheck netlist: exit 0 after 52 s at 4 threads
      Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
 
-Not run
--------
+Release run
+-----------
 
-``signoff run --release`` has not been run on either configuration yet.
+``signoff run signoff/rebec_prs-eco.toml --release -j 6`` on commit b0303f3,
+with the databases of the whole run above, gave SIGNOFF PASS
+(``release.rst``).
