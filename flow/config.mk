@@ -71,8 +71,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-# SRAM clock lead on the register mean at SS, at the tree stage (ps). At 75
-# the SRAM inputs kept 46 ps of setup or more after routing.
+# SRAM clock lead on the register mean at SS, at the tree stage (ps). The
+# leads that the routed design has are in doc/plan.rst, section Clock trees.
 export SRAM_CLOCK_LEAD = 75
 # Setup slack (ps) kept at the SRAM inputs when the lead is taken from it
 export SRAM_CLOCK_SETUP_RESERVE = 30
