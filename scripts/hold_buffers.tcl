@@ -19,13 +19,19 @@ proc note {text} {
 note "database: $::env(HOLD_DB)"
 
 # Hold buffers
-# Timing repair names the buffers it adds for hold hold<N>. Other buffers of
-# that name would be counted too, so any cell other than a buffer stops the
-# count.
+# Timing repair names the buffers it adds for hold hold<N>, and the flow's
+# mending of the misses that repair leaves names its buffers ahead of a load
+# pin holdmend<N> (flow/hold_mend.tcl). Both are counted. Other buffers of
+# those names would be counted too, so any cell other than a buffer stops
+# the count.
 set hold_buffers {}
+set mend_buffers 0
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {![regexp {^hold(mend)?[0-9]+$} [$inst getName] -> mend]} {
     continue
+  }
+  if {$mend ne ""} {
+    incr mend_buffers
   }
   if {![string match BUF* [[$inst getMaster] getName]]} {
     error "hold_buffers: [$inst getName] is a [[$inst getMaster] getName], not a buffer"
@@ -107,6 +113,8 @@ foreach buffer $hold_buffers {
   dict set buffer_inputs [$buffer getName] $inputs
 }
 note [format "%-34s %7d" "hold buffers" [llength $hold_buffers]]
+note [format "%-34s %7d" "  added by repair (hold<N>)" [expr {[llength $hold_buffers] - $mend_buffers}]]
+note [format "%-34s %7d" "  ahead of load pins (holdmend<N>)" $mend_buffers]
 foreach class $classes {
   note [format "%-34s %7d" "  on [dict get $class_names $class]" [dict get $counts $class]]
 }
