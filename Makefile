@@ -39,6 +39,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* \
 SYNTH_CLOCK_GATE := ICGx1_ASAP7_75t_L
 
 include tools/tools.mk
+include tools/diagnosis.mk
 
 # Content stamps
 # A stage's stamp is rewritten only when the hash of its inputs changes, so a
@@ -348,6 +349,37 @@ hold-buffers-bad: $(ORFS_RESULTS)/2_floorplan.odb
 	  echo "hold-buffers-bad: the count failed on the floorplan database, as it must"; \
 	else \
 	  tail -n 20 $(CHECKS_DIR)/hold_buffers_bad.log; echo "hold-buffers-bad: the count failed for another reason"; exit 1; \
+	fi
+
+# Hold at FF on the routed design: the flow's extraction against the
+# sign-off parasitics of the last whole run, end point by end point, with
+# the clock and data parts apart (doc/design_review.rst, H1). A report, not
+# a check; the -bad target feeds the comparison an empty report, which it
+# must refuse.
+EXC_DIR ?= build/check/extraction
+EXC_DB ?= $(ORFS_RESULTS)/6_final.odb
+EXC_SPEF ?= build/signoff/$(DESIGN)/parasitics/FF.spef
+EXC_MODE ?= func
+EXC_ENDS ?= 1000
+EXC_THREADS ?= 4
+
+.PHONY: extraction-compare extraction-compare-bad
+extraction-compare:
+	@test -f $(EXC_DB) || { echo "extraction-compare: no routed database $(EXC_DB)"; exit 1; }
+	@test -f $(EXC_SPEF) || { echo "extraction-compare: no sign-off parasitics $(EXC_SPEF); run make signoff first"; exit 1; }
+	@mkdir -p $(EXC_DIR)
+	$(call run_extraction_compare,,$(EXC_DIR)/flow.rpt)
+	$(call run_extraction_compare,$(EXC_SPEF),$(EXC_DIR)/signoff.rpt)
+	python3 scripts/extraction_compare.py --flow $(EXC_DIR)/flow.rpt --other $(EXC_DIR)/signoff.rpt \
+	  | tee $(EXC_DIR)/compare.rpt
+
+extraction-compare-bad:
+	@mkdir -p $(EXC_DIR)
+	@printf '# empty\n' > $(EXC_DIR)/empty.rpt
+	@if python3 scripts/extraction_compare.py --flow $(EXC_DIR)/empty.rpt --other $(EXC_DIR)/empty.rpt; then \
+	  echo "extraction-compare-bad: an empty report was accepted"; exit 1; \
+	else \
+	  echo "extraction-compare-bad: the comparison refused an empty report, as it must"; \
 	fi
 
 # Hold paths of the padded inputs: the tree stage's and global route's
