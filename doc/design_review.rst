@@ -290,8 +290,17 @@ target, and minor otherwise.
      - The routed margin is 5 ps, and what repair leaves under it is mended
        ahead of a load pin. The worst single difference still exceeds 5 ps,
        so a hop that starts near the margin can miss. This stays open.
-     - Sign-off slack run on the 5 ps layout (hold +2.2 ps at FF) and the
-       whole run in ``runs/release_1_1.rst``.
+       On the 5 ps layout, the 1,108 worst hold ends at FF that both list
+       lose at most 4.4 ps under the sign-off parasitics (95th percentile
+       2.2 ps, median 0.6 ps), none more than 5 ps; the capture clock
+       arrives 2.7 ps later at the median and up to 7.2 ps later on scan
+       hops. The flow's worst end reads +4.3 ps in the sign-off modes
+       against +5.0 ps in the flow's own constraints. Which part of the
+       wires the two extractions price apart was not traced.
+     - Sign-off slack run on the 5 ps layout (hold +2.2 ps at FF), the
+       whole run in ``runs/release_1_1.rst``, and ``make
+       extraction-compare`` on the layout of commit 7a95a78 against that
+       whole run's parasitics.
    * - H2
      - The kit-update ECO repaired hold to 0 with only missing ends padded.
        The swap took FF hold from +1.2 to -1.0 ps and repair stopped at
