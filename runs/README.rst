@@ -266,6 +266,15 @@ edge.
      - hold +5.0 (FF), sign-off hold +2.2 (FF); overflow 15 tracks; DRC 0
      - 15,313
      - ``hold_padding.rst``, ``release_1_1.rst``
+   * - release 1.1, ``make THREADS=8 signoff`` from a clean checkout of commit 800668c, SIGNOFF PASS on both databases
+     - 2
+     - 98,549
+     - GDS and ECO GDS, whole sign-off
+     - +2.5
+     - 0.0
+     - hold +5.0 (FF), sign-off hold +2.2 (FF), ECO +2.3; overflow 15 tracks; DRC 0
+     - 15,313
+     - ``release_1_1.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.

@@ -4,7 +4,9 @@ Release 1.1 sign-off
 Release 1.1 keeps the RTL, the constraints' budgets, the outline, the pins
 and the power grid of release 1.0, and changes how hold is repaired
 (``hold_padding.rst``). This record has the whole sign-off runs of the new
-flow's frozen database and of the kit-update ECO built from it.
+flow's frozen database and of the kit-update ECO built from it: the first
+in the project's build folder, the second from a clean checkout of the
+release commit, and then the release runs.
 
 Whole run
 ---------
@@ -136,7 +138,7 @@ cells read 0.025% against 4%. The change list is committed as
    * - func, bist
      - +4.1
      - +124.8
-     - +169.9
+     - +182.0
      - +11.2
      - +8.5
      - +2.3
@@ -151,6 +153,36 @@ cells read 0.025% against 4%. The change list is committed as
 Power on the workload is 180.0 mW and the drop 0.78% on VDD and 0.74% on
 VSS (estimates). The deck found no marker beyond the stock classes. The
 figures of both runs are in ``runs/signoff.csv``.
+
+Clean checkout
+--------------
+
+``make THREADS=8 signoff`` then ran in a fresh clone of commit 800668c
+(which differs from 02ae197 in documents and in a comment of the flow
+settings) with an empty build folder, and rebuilt everything from
+synthesis. Its routed DEF and its ECO DEF are byte-identical to those of
+the run above, and the record it wrote with ``--record``
+(``runs/signoff.csv``) came out unchanged. The clone lay outside the
+project's usual place, so the sign-off command had no lock list to compare
+(``lock`` not applicable); ``signoff lock`` in the project passed
+separately (LOCK PASS). The whole target took 2 h 25 min: the flow to GDS
+about 4 minutes, the frozen database's sign-off 69 minutes and the ECO's
+69 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS rebec_prs: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rebec_prs-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every figure equals the run above: setup +5.4 ps and hold +2.2 ps at worst
+on the frozen database, +4.1 and +2.3 ps on the ECO database, 179.3 and
+180.0 mW. The own checks passed on the frozen database:
+``check-floorplan`` (``region_density`` open as listed), ``check-scan``
+(17 chains, 30,391 flops), ``scan-shift`` (31,479 bits), ``xcheck`` (412
+core and 115 fabric samples, no unknown output) and ``vt-share`` (5.79%);
+and ``make check-eco`` on the ECO database: no banned cell, 3,225
+``BUFx2`` replaced, 40 instances changed beyond them (0.04% of 110,927),
+SLVT 5.79%.
 
 Not run yet
 -----------
