@@ -184,9 +184,39 @@ and ``make check-eco`` on the ECO database: no banned cell, 3,225
 ``BUFx2`` replaced, 40 instances changed beyond them (0.04% of 110,927),
 SLVT 5.79%.
 
-Not run yet
------------
+Release runs
+------------
 
-The release runs of 1.1, ``signoff run --release`` on both configurations
-from a clean checkout after a run with ``--record``, were not made, so 1.1
-is not yet released.
+The release runs were made in a second clone of the repository at commit
+4e6b86b, which lies beside the project so that the sign-off command
+compares its lock list, with its build folder linked to that of the clean
+checkout above. Between 800668c and 4e6b86b no flow input changed (a hold
+buffer count, an extraction comparison and documents), and ``make
+THREADS=8 final`` found every stage unchanged. Then, one after the other:
+
+.. code-block:: text
+
+   signoff run signoff/rebec_prs.toml --release -j 6
+   signoff run signoff/rebec_prs-eco.toml --release -j 6
+
+A release run takes every check and compares the main figures with the
+committed ``runs/signoff.csv`` (the record check).
+
+Frozen database, 68 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rtl          7 of 7 items passed, 1041 s
+           note: not a full proof: 72 of 93972 compare points rest on 20000 random cycles
+   PASS  slack        54 of 54 items passed, 1784 s
+   PASS  drc          3 of 3 items passed, 3816 s
+           note: the deck ran on 135 of the die's 672 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 4088 s
+           note: survivor 21 (all): rtl/prs_buffer.sv:157: u_buffer.clear_settle_q[1] stuck at 0
+   PASS  record       18 of 18 items passed, 0 s
+   figures: cell_area_um2=19334 wire_length_um=1.0823e+06 power_mw=179.31
+            setup_slack_ns=0.005387 hold_slack_ns=0.002175
+   SIGNOFF PASS rebec_prs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO database: the run had not ended when this record was written.
