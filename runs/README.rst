@@ -275,6 +275,15 @@ edge.
      - hold +5.0 (FF), sign-off hold +2.2 (FF), ECO +2.3; overflow 15 tracks; DRC 0
      - 15,313
      - ``release_1_1.rst``
+   * - release 1.1, ``signoff run --release`` on both databases at commit 4e6b86b (same build), SIGNOFF PASS on each
+     - 2
+     - 98,549
+     - GDS and ECO GDS, release runs
+     - +2.5
+     - 0.0
+     - sign-off setup +5.4, ECO +4.1 (SS); hold +2.2, ECO +2.3 (FF); overflow 15 tracks; DRC 0
+     - 15,313
+     - ``release_1_1.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.

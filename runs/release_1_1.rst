@@ -219,4 +219,19 @@ Frozen database, 68 minutes:
             setup_slack_ns=0.005387 hold_slack_ns=0.002175
    SIGNOFF PASS rebec_prs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-ECO database: the run had not ended when this record was written.
+ECO database, 80 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 1122 s
+   PASS  drc          3 of 3 items passed, 4208 s
+   PASS  ir           2 of 2 items passed, 4756 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: cell_area_um2=19384 wire_length_um=1.0824e+06 power_mw=179.97
+            setup_slack_ns=0.004083 hold_slack_ns=0.002275 eco_added_removed_pct=0.025246
+   SIGNOFF PASS rebec_prs-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs give the figures of the whole runs above, so release 1.1
+is signed off on both databases.
