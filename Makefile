@@ -285,7 +285,12 @@ check-route: $(ORFS_RESULTS)/6_final.gds
 	$(call run_route_check,$(ORFS_RESULTS)/6_final.odb)
 
 # The same check on a copy with the wires of pt_valid taken out, which must
-# fail.
+# fail. Then on two copies of the routed hold stage's log, one whose summary
+# line gives a worst hold 0.1 ps under the margin (its verdict left as it
+# was) and one without the line, which must each fail.
+ROUTE_HOLD_LOG := $(ORFS_LOGS)/5_2_1_route_hold.log
+ROUTE_HOLD_SETTING := $(shell sed -n 's/^export ROUTE_HOLD_MARGIN = //p' flow/config.mk)
+
 check-route-bad: $(ORFS_RESULTS)/6_final.gds
 	@mkdir -p $(CHECK_DIR)
 	$(call run_unroute,$(ORFS_RESULTS)/6_final.odb,pt_valid,$(CHECK_DIR)/unrouted.odb)
@@ -296,6 +301,26 @@ check-route-bad: $(ORFS_RESULTS)/6_final.gds
 	else \
 	  cat $(CHECK_DIR)/unrouted.log; echo "check-route-bad: the check failed for another reason"; exit 1; \
 	fi
+	@test -n "$(ROUTE_HOLD_SETTING)" || { echo "check-route-bad: no ROUTE_HOLD_MARGIN in flow/config.mk"; exit 1; }
+	sed -E "s/^(hold margin of route_hold: worst hold )-?[0-9.]+ ps/\1$$(awk 'BEGIN { printf "%.2f", $(ROUTE_HOLD_SETTING) - 0.1 }') ps/" \
+	  $(ROUTE_HOLD_LOG) > $(CHECK_DIR)/short_margin.log
+	@if cmp -s $(ROUTE_HOLD_LOG) $(CHECK_DIR)/short_margin.log; then \
+	  echo "check-route-bad: no margin summary line in $(ROUTE_HOLD_LOG)"; exit 1; \
+	fi
+	grep -v '^hold margin of route_hold:' $(ROUTE_HOLD_LOG) > $(CHECK_DIR)/no_margin.log
+	@for bad in short_margin no_margin; do \
+	  case $$bad in \
+	    short_margin) expected='^FAIL route hold margin: worst hold [0-9.]+ ps against' ;; \
+	    no_margin) expected='^FAIL route hold margin: no summary line' ;; \
+	  esac; \
+	  if $(call run_route_check,$(ORFS_RESULTS)/6_final.odb,$(CHECK_DIR)/$$bad.log) > $(CHECK_DIR)/$$bad.check.log 2>&1; then \
+	    cat $(CHECK_DIR)/$$bad.check.log; echo "check-route-bad: the check passed $$bad.log"; exit 1; \
+	  elif grep -E "$$expected" $(CHECK_DIR)/$$bad.check.log; then \
+	    echo "check-route-bad: the check failed on $$bad.log, as it must"; \
+	  else \
+	    cat $(CHECK_DIR)/$$bad.check.log; echo "check-route-bad: the check failed on $$bad.log for another reason"; exit 1; \
+	  fi; \
+	done
 
 # Scan chains of a layout against the stitching record
 # Chains are reordered by clock leaf after the tree, so a layout from the

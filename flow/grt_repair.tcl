@@ -55,6 +55,10 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+
+# Ends left under the margin
+estimate_parasitics -global_routing
+hold_mend_report grt $::env(HOLD_SLACK_MARGIN)
 check_placement -verbose
 utl::info FLW 957 [format "%d hold buffers added on global routes, %d in all, and %d buffers ahead of load pins" \
   [expr {[hold_buffer_count] - $before}] [hold_buffer_count] [llength [get_cells holdmend*]]]

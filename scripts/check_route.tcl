@@ -153,6 +153,48 @@ while {[gets $timing_file line] >= 0} {
 close $timing_file
 result [expr {$rows == 4}] "timing report" "$rows of 4 corner and check rows read from [file tail $::env(CHECK_TIMING)]"
 
+# Hold margin of the routed stage
+# The stage's last summary line counts, and its figures are held to the
+# margin of the flow settings rather than to the stage's own verdict.
+if {[info exists ::env(CHECK_ROUTE_HOLD_LOG)] && $::env(CHECK_ROUTE_HOLD_LOG) ne ""} {
+  set hold_log $::env(CHECK_ROUTE_HOLD_LOG)
+  set config_margin ""
+  set config_file [open $::env(CHECK_CONFIG)]
+  while {[gets $config_file line] >= 0} {
+    regexp {^export ROUTE_HOLD_MARGIN = ([0-9.]+)$} $line -> config_margin
+  }
+  close $config_file
+
+  set summary ""
+  if {[file readable $hold_log]} {
+    set log_file [open $hold_log]
+    while {[gets $log_file line] >= 0} {
+      if {[string match "hold margin of route_hold:*" $line]} {
+        set summary $line
+      }
+    }
+    close $log_file
+  }
+
+  set summary_form {^hold margin of route_hold: worst hold (-?[0-9]+\.[0-9]+) ps against ([0-9.]+) ps, ([0-9]+) ends under it, ([0-9]+) failed insertions, (met|not met)$}
+  if {$config_margin eq ""} {
+    result 0 "route hold margin" "no ROUTE_HOLD_MARGIN in [file tail $::env(CHECK_CONFIG)]"
+  } elseif {![file readable $hold_log]} {
+    result 0 "route hold margin" "no log $hold_log"
+  } elseif {$summary eq ""} {
+    result 0 "route hold margin" "no summary line in [file tail $hold_log]"
+  } elseif {![regexp $summary_form $summary -> worst margin under failed verdict]} {
+    result 0 "route hold margin" "summary line not understood: $summary"
+  } elseif {$margin != $config_margin} {
+    result 0 "route hold margin" "the stage ran at $margin ps, the flow settings give $config_margin ps"
+  } else {
+    result [expr {$worst >= $config_margin && $under == 0 && $failed == 0}] "route hold margin" \
+      "worst hold $worst ps against $config_margin ps, $under ends under it, $failed failed insertions (stage says $verdict)"
+  }
+} else {
+  puts "SKIP route hold margin: no log given"
+}
+
 if {$failures > 0} {
   puts "check_route: $failures failed"
   exit 1
