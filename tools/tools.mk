@@ -142,7 +142,9 @@ define run_layout_route_hold
 	rm -f $(ORFS_RESULTS)/5_2_route.odb
 	env $(ORFS_TREE_ENV) $(ORFS_MAKE) run RUN_SCRIPT=$(abspath tools/hooks/route_hold.tcl) RUN_LOG_NAME_STEM=5_2_1_route_hold > /dev/null
 	@test -f $(ORFS_RESULTS)/5_2_route.odb || { tail -n 30 $(ORFS_LOGS)/5_2_1_route_hold.log; echo "route hold: no database written"; exit 1; }
-	@grep -A6 '^5_2_route_hold:' $(ORFS_LOGS)/5_2_1_route_hold.log
+	@grep -A5 '^5_2_route_hold:' $(ORFS_LOGS)/5_2_1_route_hold.log
+	@grep '^hold margin of route_hold:' $(ORFS_LOGS)/5_2_1_route_hold.log \
+	  || { echo "route hold: no margin summary in the log"; exit 1; }
 	env $(ORFS_TREE_ENV) $(ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 endef
 
@@ -196,10 +198,12 @@ define write_scan_netlist
 	@grep 'netlist copy:' $(SCAN_SHIFT_DIR)/write_netlist.log
 endef
 
-# Routed design against the CI targets. $(1) is the database.
+# Routed design against the CI targets. $(1) is the database, $(2) the
+# routed hold stage's log, by default the build's own.
 define run_route_check
 	env CHECK_DB=$(abspath $(1)) CHECK_DRC=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
 	    CHECK_GRT_LOG=$(abspath $(ORFS_LOGS))/5_1_grt.log \
+	    CHECK_ROUTE_HOLD_LOG=$(abspath $(or $(2),$(ORFS_LOGS)/5_2_1_route_hold.log)) CHECK_CONFIG=$(abspath flow/config.mk) \
 	    CHECK_TIMING=$(abspath $(ORFS_REPORTS))/6_final_timing.rpt CHECK_PENDING=signoff/pending \
 	  $(PNR_EXE) -exit scripts/check_route.tcl
 endef

@@ -56,6 +56,11 @@ set after [hold_buffer_count]
 puts [format "route hold: %d hold buffers before, %d after, %d ahead of load pins, margin %s ps" \
   $before $after [llength [get_cells holdmend*]] $::env(ROUTE_HOLD_MARGIN)]
 
+# Ends left under the margin, and the summary line that the route check
+# reads. A stage short of its margin still writes its database so that the
+# ends can be looked at, and the route check fails it.
+hold_mend_report route_hold $::env(ROUTE_HOLD_MARGIN)
+
 # Markers of the router after the repair, in the report that the route
 # check reads
 drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
