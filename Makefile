@@ -279,8 +279,9 @@ $(ORFS_RESULTS)/6_final.gds: $(STAMP_DIR)/final
 	$(call stage_end,final)
 
 # Routed design against the CI targets: legal macros, connected supplies,
-# every net routed, no router DRC marker, and no negative slack that
-# signoff/pending does not list
+# every net routed, no router DRC marker, no negative slack that
+# signoff/pending does not list, and the routed hold stage's worst hold at
+# ROUTE_HOLD_MARGIN or above
 check-route: $(ORFS_RESULTS)/6_final.gds
 	$(call run_route_check,$(ORFS_RESULTS)/6_final.odb)
 
