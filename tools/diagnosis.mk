@@ -60,3 +60,73 @@ extraction-trace-bad:
 	else \
 	  cat $(EXC_TRACE_DIR)/cut.log; echo "extraction-trace-bad: the trace failed for another reason"; exit 1; \
 	fi
+
+# Shift-mode hold on the scan hops into and out of registers behind clock
+# gates, at each corner in a session of its own (scripts/shift_hold.tcl and
+# .py). The gates' SE pins are freed and test_se stays at 1 on every other
+# load, so the gated registers' clocks pass whatever the timer makes of a
+# gate held open. SHIFT_SPEF_DIR holds SS.spef, TT.spef and FF.spef, as a
+# whole sign-off writes them; set it empty to time the flow's extraction of
+# SHIFT_DB instead. A report, and a check: it fails when a corner times no
+# gated register, when a report is missing, or when hold is missed.
+SHIFT_DIR ?= build/check/shift_hold
+SHIFT_DB ?= $(ORFS_RESULTS)/6_final.odb
+SHIFT_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+SHIFT_CORNERS ?= SS TT FF
+SHIFT_ENDS ?= 40
+SHIFT_SHOW ?= 10
+SHIFT_THREADS ?= 4
+SHIFT_SDC := $(abspath $(SDC_FILE) constraints/$(DESIGN)_scan.sdc)
+
+# $(1) is the corner, $(2) the report prefix and $(3) any constraint file
+# read after the mode's own.
+define run_shift_hold
+	env SHIFT_DB=$(abspath $(SHIFT_DB)) SHIFT_CORNER=$(1) \
+	    SHIFT_LIBS="$(subst _SS_,_$(1)_,$(SYNTH_LIBS)) $(MACRO_LIBS)" \
+	    SHIFT_SPEF=$(if $(SHIFT_SPEF_DIR),$(abspath $(SHIFT_SPEF_DIR)/$(1).spef)) \
+	    SHIFT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SHIFT_SDC="$(SHIFT_SDC) $(3)" \
+	    SHIFT_ENDS=$(SHIFT_ENDS) SHIFT_THREADS=$(SHIFT_THREADS) SHIFT_OUT=$(abspath $(2)) \
+	  $(PNR_EXE) -no_splash -exit scripts/shift_hold.tcl > $(2).log 2>&1
+endef
+
+.PHONY: shift-hold shift-hold-bad
+shift-hold:
+	@test -f $(SHIFT_DB) || { echo "shift-hold: no routed database $(SHIFT_DB)"; exit 1; }
+	@for corner in $(SHIFT_CORNERS); do \
+	  test -z "$(SHIFT_SPEF_DIR)" || test -f $(SHIFT_SPEF_DIR)/$$corner.spef \
+	    || { echo "shift-hold: no parasitics $(SHIFT_SPEF_DIR)/$$corner.spef"; exit 1; }; \
+	done
+	@mkdir -p $(SHIFT_DIR)
+	@for corner in $(SHIFT_CORNERS); do \
+	  rm -f $(SHIFT_DIR)/$$corner.txt $(SHIFT_DIR)/$$corner.json; \
+	  echo "shift-hold: $$corner"; \
+	  $(call run_shift_hold,$${corner},$(SHIFT_DIR)/$${corner}) \
+	    || { tail -n 20 $(SHIFT_DIR)/$$corner.log; exit 1; }; \
+	  grep '^shift_hold:' $(SHIFT_DIR)/$$corner.log; \
+	done
+	@status=0; python3 scripts/shift_hold.py --show $(SHIFT_SHOW) $(addprefix --report $(SHIFT_DIR)/,$(SHIFT_CORNERS)) \
+	  > $(SHIFT_DIR)/shift_hold.rpt || status=$$?; cat $(SHIFT_DIR)/shift_hold.rpt; exit $$status
+
+# Two bad inputs, each of which must fail: the FF session with every gate
+# shut by a constant on ENA and SE, which leaves no gated register timed,
+# and the comparison with the SS report missing.
+shift-hold-bad:
+	@test -f $(SHIFT_DB) || { echo "shift-hold-bad: no routed database $(SHIFT_DB)"; exit 1; }
+	@mkdir -p $(SHIFT_DIR)/bad
+	printf '%s\n' 'set shut [get_cells -filter "ref_name =~ ICG*" *]' \
+	  'set_case_analysis 0 [get_pins -of_objects $$shut -filter "name == ENA"]' \
+	  'set_case_analysis 0 [get_pins -of_objects $$shut -filter "name == SE"]' > $(SHIFT_DIR)/bad/shut_gates.sdc
+	@if $(call run_shift_hold,FF,$(SHIFT_DIR)/bad/FF,$(abspath $(SHIFT_DIR)/bad/shut_gates.sdc)); then \
+	  echo "shift-hold-bad: the check passed with every gate shut"; exit 1; \
+	elif grep 'shift_hold: no hop into or out of a gated register is timed' $(SHIFT_DIR)/bad/FF.log; then \
+	  echo "shift-hold-bad: the check failed with every gate shut, as it must"; \
+	else \
+	  tail -n 20 $(SHIFT_DIR)/bad/FF.log; echo "shift-hold-bad: the session failed for another reason"; exit 1; \
+	fi
+	@if python3 scripts/shift_hold.py --report $(SHIFT_DIR)/bad/SS > $(SHIFT_DIR)/bad/missing.log 2>&1; then \
+	  echo "shift-hold-bad: the comparison passed without a report"; exit 1; \
+	elif grep 'shift_hold: no report' $(SHIFT_DIR)/bad/missing.log; then \
+	  echo "shift-hold-bad: the comparison failed without a report, as it must"; \
+	else \
+	  cat $(SHIFT_DIR)/bad/missing.log; echo "shift-hold-bad: the comparison failed for another reason"; exit 1; \
+	fi
