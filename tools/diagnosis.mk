@@ -67,8 +67,8 @@ extraction-trace-bad:
 # load, so the gated registers' clocks pass whatever the timer makes of a
 # gate held open. SHIFT_SPEF_DIR holds SS.spef, TT.spef and FF.spef, as a
 # whole sign-off writes them; set it empty to time the flow's extraction of
-# SHIFT_DB instead. A report, and a check: it fails when a corner times no
-# gated register, when a report is missing, or when hold is missed.
+# SHIFT_DB instead. The report is also a check, which fails when a corner
+# times no gated register, when a report is missing or when hold is missed.
 SHIFT_DIR ?= build/check/shift_hold
 SHIFT_DB ?= $(ORFS_RESULTS)/6_final.odb
 SHIFT_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
