@@ -130,3 +130,49 @@ shift-hold-bad:
 	else \
 	  cat $(SHIFT_DIR)/bad/missing.log; echo "shift-hold-bad: the comparison failed for another reason"; exit 1; \
 	fi
+
+# Clock tree at SS and the worst setup paths with their clock paths
+# (scripts/clock_tree_table.tcl and .py). CLOCK_TABLE_SPEF is a SPEF, empty
+# for the flow's extraction, or "placement" for placement estimates.
+# CLOCK_TABLE_PAIRS times the register pairs of an earlier table (its
+# .pairs.in file) on this tree.
+CLOCK_TABLE_DIR ?= build/check/clock_table
+CLOCK_TABLE_DB ?= $(ORFS_RESULTS)/6_final.odb
+CLOCK_TABLE_SPEF ?= build/signoff/$(DESIGN)/parasitics/SS.spef
+CLOCK_TABLE_MODE ?= func
+CLOCK_TABLE_PATHS ?= 200
+CLOCK_TABLE_PAIRS ?=
+CLOCK_TABLE_THREADS ?= 4
+
+# $(1) is the output prefix
+define run_clock_table
+	mkdir -p $(dir $(1))
+	env CTT_DB=$(abspath $(CLOCK_TABLE_DB)) \
+	    CTT_SPEF=$(if $(filter placement,$(CLOCK_TABLE_SPEF)),placement,$(if $(CLOCK_TABLE_SPEF),$(abspath $(CLOCK_TABLE_SPEF)))) \
+	    CTT_ESTIMATE_TCL=$(PNR_PARASITICS_TCL) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    CTT_LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+	    CTT_SDC="$(abspath $(SDC_FILE)) $(abspath constraints/$(DESIGN)_scan.sdc)" \
+	    CTT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules CTT_MODE=$(CLOCK_TABLE_MODE) CTT_PATHS=$(CLOCK_TABLE_PATHS) \
+	    CTT_PAIRS=$(if $(CLOCK_TABLE_PAIRS),$(abspath $(CLOCK_TABLE_PAIRS))) \
+	    CTT_OUT=$(abspath $(1)) CTT_THREADS=$(CLOCK_TABLE_THREADS) \
+	  $(PNR_EXE) -no_splash -exit scripts/clock_tree_table.tcl > $(1).log 2>&1 \
+	  || { tail -n 20 $(1).log; exit 1; }
+	python3 scripts/clock_tree_table.py $(1) --paths $(CLOCK_TABLE_PATHS) --out $(1).txt --write-pairs $(1).pairs.in
+endef
+
+.PHONY: clock-table clock-table-bad
+clock-table:
+	$(call run_clock_table,$(CLOCK_TABLE_DIR)/tree)
+
+# A path report cut off after its first path must be refused
+clock-table-bad:
+	@test -f $(CLOCK_TABLE_DIR)/tree.paths.rpt || { echo "clock-table-bad: run make clock-table first"; exit 1; }
+	mkdir -p $(CLOCK_TABLE_DIR)/bad
+	cp $(CLOCK_TABLE_DIR)/tree.cells.tsv $(CLOCK_TABLE_DIR)/tree.sinks.tsv $(CLOCK_TABLE_DIR)/bad/
+	awk '/^Startpoint: / { count++ } count < 2' $(CLOCK_TABLE_DIR)/tree.paths.rpt > $(CLOCK_TABLE_DIR)/bad/tree.paths.rpt
+	@if python3 scripts/clock_tree_table.py $(CLOCK_TABLE_DIR)/bad/tree --out $(CLOCK_TABLE_DIR)/bad/tree.txt \
+	    > $(CLOCK_TABLE_DIR)/bad/run.log 2>&1; then \
+	  echo "clock-table-bad: a report of one path was accepted"; exit 1; \
+	else \
+	  tail -n 1 $(CLOCK_TABLE_DIR)/bad/run.log; echo "clock-table-bad: the cut report was refused, as it must be"; \
+	fi
