@@ -176,3 +176,63 @@ clock-table-bad:
 	else \
 	  tail -n 1 $(CLOCK_TABLE_DIR)/bad/run.log; echo "clock-table-bad: the cut report was refused, as it must be"; \
 	fi
+
+# Clock share of power
+# The timer lists the clock nets with their drivers and times every register
+# and SRAM at the sign-off power corner twice: with the workload's activity,
+# and with every pin but the clock held still. scripts/clock_power.py splits
+# the sign-off table with both lists. CLK_POWER_SIGNOFF is the folder of a
+# sign-off run that held the power check, and CLK_POWER_DB the routed
+# database that it judged.
+CLK_POWER_DIR ?= $(CHECK_DIR)/clock_power
+CLK_POWER_SIGNOFF ?= build/signoff/$(DESIGN)
+CLK_POWER_DB ?= $(ORFS_RESULTS)/6_final.odb
+CLK_POWER_NAME ?= $(CLK_POWER_DB)
+CLK_POWER_BASELINE ?=
+CLK_POWER_THREADS ?= 4
+CLK_POWER_LIBS = $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MACRO_LIBS)
+CLK_POWER_TABLE = $(CLK_POWER_SIGNOFF)/power/instances.tsv
+
+define run_clock_power
+	python3 scripts/clock_power.py --power $(1) --tree $(CLK_POWER_DIR)/tree.tsv \
+	  --pins $(CLK_POWER_DIR)/pins.tsv --report $(CLK_POWER_SIGNOFF)/report.json \
+	  --limits signoff/$(DESIGN).limits.toml --name "$(CLK_POWER_NAME)" $(2)
+endef
+
+$(CLK_POWER_DIR)/pins.tsv: $(CLK_POWER_DB) $(CLK_POWER_SIGNOFF)/activity/activity.tcl scripts/clock_pins.tcl
+	@for file in $(CLK_POWER_SIGNOFF)/parasitics/TT.spef $(CLK_POWER_SIGNOFF)/power/ports.sdc; do \
+	  test -f $$file || { echo "clock-power: no $$file from the sign-off run"; exit 1; }; \
+	done
+	@mkdir -p $(CLK_POWER_DIR)
+	env CLP_THREADS=$(CLK_POWER_THREADS) CLP_LIBS="$(CLK_POWER_LIBS)" CLP_DB=$(abspath $(CLK_POWER_DB)) \
+	    CLP_SPEF=$(abspath $(CLK_POWER_SIGNOFF)/parasitics/TT.spef) CLP_PORTS=$(abspath $(CLK_POWER_SIGNOFF)/power/ports.sdc) \
+	    CLP_ACTIVITY=$(abspath $(CLK_POWER_SIGNOFF)/activity/activity.tcl) \
+	    CLP_TREE=$(abspath $(CLK_POWER_DIR)/tree.tsv) CLP_OUT=$(abspath $@).new \
+	  $(PNR_EXE) -no_splash -exit scripts/clock_pins.tcl > $(CLK_POWER_DIR)/clock_pins.log 2>&1 \
+	  || { tail -n 20 $(CLK_POWER_DIR)/clock_pins.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: clock-power clock-power-bad
+clock-power: $(CLK_POWER_DIR)/pins.tsv
+	@test -f $(CLK_POWER_TABLE) || { echo "clock-power: no power table $(CLK_POWER_TABLE)"; exit 1; }
+	@$(call run_clock_power,$(CLK_POWER_TABLE),--summary $(CLK_POWER_DIR)/summary.tsv \
+	  $(if $(CLK_POWER_BASELINE),--baseline $(CLK_POWER_BASELINE))) > $(CLK_POWER_DIR)/clock_power.rpt; \
+	  status=$$?; cat $(CLK_POWER_DIR)/clock_power.rpt; exit $$status
+
+# An empty table, a header alone, a table cut inside a line and one cut at
+# the end of a line must each be refused.
+clock-power-bad: $(CLK_POWER_DIR)/pins.tsv
+	@test -f $(CLK_POWER_TABLE) || { echo "clock-power-bad: no power table $(CLK_POWER_TABLE)"; exit 1; }
+	@: > $(CLK_POWER_DIR)/bad_empty.tsv
+	@head -n 1 $(CLK_POWER_TABLE) > $(CLK_POWER_DIR)/bad_header.tsv
+	@head -c $$(( $$(stat -c %s $(CLK_POWER_TABLE)) / 2 )) $(CLK_POWER_TABLE) > $(CLK_POWER_DIR)/bad_cut.tsv
+	@head -n $$(( $$(wc -l < $(CLK_POWER_TABLE)) * 9 / 10 )) $(CLK_POWER_TABLE) > $(CLK_POWER_DIR)/bad_lines.tsv
+	@for bad in empty header cut lines; do \
+	  if $(call run_clock_power,$(CLK_POWER_DIR)/bad_$$bad.tsv) > $(CLK_POWER_DIR)/bad_$$bad.log 2>&1; then \
+	    echo "clock-power-bad: the $$bad table was accepted"; exit 1; \
+	  elif grep -q '^clock-power: refused' $(CLK_POWER_DIR)/bad_$$bad.log; then \
+	    echo "clock-power-bad: the $$bad table was refused, as it must: $$(tail -n 1 $(CLK_POWER_DIR)/bad_$$bad.log)"; \
+	  else \
+	    tail -n 5 $(CLK_POWER_DIR)/bad_$$bad.log; echo "clock-power-bad: the $$bad table failed for another reason"; exit 1; \
+	  fi; \
+	done
