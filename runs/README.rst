@@ -336,3 +336,6 @@ Records
        variants tried, and the figures before and after.
    * - ``release_1_1.rst``
      - The whole sign-off runs of the new flow's frozen and ECO databases.
+   * - ``clock_power.rst``
+     - The clock share of power in releases 1.0 and 1.1, and the tree
+       buffers behind the 1.0 mW rise.
