@@ -45,7 +45,14 @@ PNR_PARASITICS_TCL := $(abspath tools/hooks/parasitics.tcl)
 HOLD_REPAIR_ARGS ?= -hold_missed_only
 ORFS_TREE_ENV = LAYER_PARASITICS_FILE=$(PNR_PARASITICS_TCL)
 
+# The tree builder's own options, appended to CTS_ARGS (flow/config.mk).
+# Clock gates are copied out to their sink clusters, so that no gated branch
+# spans the die, and the leaves aim at a 60 ps slew at the registers, which
+# takes a level out of the tree (runs/clock_tree.rst).
+PNR_CTS_ARGS ?= -clone_clock_gates -max_slew 60
+
 ORFS_MAKE = env PNR_EFFORT=$(PNR_EFFORT) PNR_AREA_PER_PERIOD=$(PNR_AREA_PER_PERIOD) \
+	PNR_CTS_ARGS="$(PNR_CTS_ARGS)" \
 	HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
