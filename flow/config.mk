@@ -66,10 +66,11 @@ export SKIP_REPORT_METRICS = 1
 # The stock repair after the tree is skipped, because the port budgets must
 # be read again against the built tree first (cts_repair.tcl).
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_enable -repair_clock_nets
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 25
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # SRAM clock lead on the register mean at SS, at the tree stage (ps). The
 # leads that the routed design has are in doc/plan.rst, section Clock trees.

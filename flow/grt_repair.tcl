@@ -36,6 +36,12 @@ reroute_changed congestion_post_repair_setup.rpt
 estimate_parasitics -global_routing
 set before [hold_buffer_count]
 set hold_args [list -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose]
+# Hold buffers stop short of the setup margin, so that a port input that
+# needs padding keeps the slack that setup repair gave it. Ends left over go
+# to the mending rounds below.
+if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+  lappend hold_args -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 if {[env_var_exists_and_non_empty HOLD_REPAIR_ARGS]} {
   lappend hold_args {*}$::env(HOLD_REPAIR_ARGS)
 }
