@@ -318,6 +318,26 @@ def main():
     out(f"  paths within one branch {len(same_branch)}, across branches {len(paths) - len(same_branch)}")
     out(f"  paths whose raw skew (late launch) exceeds {args.skew_bound:.0f} ps: {len(late_launch)}; "
         f"whose skew loss with derates exceeds it: {len(loss_over)}")
+    gate_pins = {name.replace("\\", "") + "/CLK" for name in gates}
+
+    def end_class(item):
+        pin = item["capture_pin"].replace("\\", "")
+        if pin in gate_pins:
+            return "gating check"
+        if pin.endswith("/clk"):
+            return "SRAM input"
+        return "register"
+
+    classes_over = {}
+    for item in late_launch:
+        classes_over[end_class(item)] = classes_over.get(end_class(item), 0) + 1
+    out("  of those over the bound by raw skew: " + (", ".join(f"{count} at {name}s" for name, count in sorted(classes_over.items())) or "none")
+        + (f"; register ends by at most {max(item['raw_skew'] for item in late_launch if end_class(item) == 'register') - args.skew_bound:.1f} ps"
+           if any(end_class(item) == "register" for item in late_launch) else ""))
+    classes_loss = {}
+    for item in loss_over:
+        classes_loss[end_class(item)] = classes_loss.get(end_class(item), 0) + 1
+    out("  of those over the bound by skew loss: " + (", ".join(f"{count} at {name}s" for name, count in sorted(classes_loss.items())) or "none"))
     out("")
     out("Worst 15 of them")
     out(f"  {'slack':>6} {'cell':>6} {'wire':>5} {'launch':>7} {'capt':>7} {'crpr':>5} {'skew':>6} {'raw':>6} {'derate':>6} {'cmn':>3}  start -> end")
