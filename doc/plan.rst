@@ -374,7 +374,9 @@ the stitching first reached each leaf, because a hop between two leaves
 often misses hold in shift and a hop within one leaf does not. The tree
 stage writes its own record of the new order. Clock gates are
 ``ICGx1`` cells behind the ``clock_gate`` wrapper with their test enable on
-``test_se``; synthesis infers more gates for registers with enables.
+``test_se``; synthesis infers more gates for registers with enables. The
+tree stage copies gates out to their clusters of registers (Clock trees),
+and every copy keeps the test enable.
 
 Timing
 ------
@@ -428,15 +430,33 @@ macros hang on the clock tree of the registers of their channel.
 Clock trees
 ~~~~~~~~~~~
 
-Each clock gets a tree of LVT buffers, built with clock wires priced on M5
-and at most 30 ps of skew asked of the tree builder. From the tree on, every
-stage estimates its wires from the extraction rules, the same rules that
-extract the routed design (Hold repair, below). The macros' clock pins are
-taken off before the tree is built, because the tree builder would put them
-on a macro tree of their own. Afterwards each macro gets a clock buffer
-beside its clock pin, fed from a point of its own channel's tree that
-arrives early enough for the macro to be clocked ahead of the registers
-around it.
+Each clock gets a tree of LVT buffers (``BUFx4`` to ``BUFx12`` under a
+``BUFx16f`` root), built with clock wires priced on M5 and at most 30 ps of
+skew asked of the tree builder. The leaves aim at a 60 ps slew at the
+registers. Clock gates are copied out to their clusters of registers while
+the tree is built, so that each copy drives the registers next to it and no
+gated branch spans the die. Each copy has the gate's enable and test enable.
+
+We copy the gates because whole gates set the tree's shape. In release 1.1
+145 of the 853 gates had registers spread over more than 100 um, up to
+321 um, with up to three buffer levels behind the gate. These branches were
+the latest in the tree, and every other branch was padded to match them, so
+the register clock mean at SS was 373 ps over 8 to 9 levels and the tree
+held 1,532 ``BUFx4``, 612 of them with a single load. Of the 200 worst setup
+paths at SS, 194 ran between two gated branches whose common point lay two
+or three cells below the port. The 5% derates on the rest of the clock path
+then cost each of them up to 21 ps on top of the skew. With the gates
+copied, the registers sit 7 levels below the port, the register clock mean
+falls by about 30 ps, and the worst register paths share their clock down
+to the fourth or fifth cell (``runs/clock_tree.rst``).
+
+From the tree on, every stage estimates its wires from the extraction rules,
+the same rules that extract the routed design (Hold repair, below). The
+macros' clock pins are taken off before the tree is built, because the tree
+builder would put them on a macro tree of their own. Afterwards each macro
+gets a clock buffer beside its clock pin, fed from a point of its own
+channel's tree that arrives early enough for the macro to be clocked ahead
+of the registers around it.
 
 The lead is chosen from both sides of the macro. Its inputs have a flat
 50 ps hold check at every corner, and each input comes from one register
@@ -466,7 +486,15 @@ extraction, and 6 hold buffers are left on macro inputs
 clock wires on M5, had leads of 56 to 121 ps at SS and 1,367 such buffers.
 
 After the tree the constraints are read again with the tree built, so that
-the port budgets count from the mean arrival, and setup is repaired.
+the port budgets count from the mean arrival, and setup is repaired. Setup
+repair after the tree and after global route aims at ``SETUP_SLACK_MARGIN``
+(25 ps), and hold repair after global route keeps that margin, so that the
+frozen design carries the 15 ps that the kit update needs (Stage budget).
+A port input path shows why the hold repair must keep it: the budget counts
+from the clock of a reference register, which gets no pessimism credit
+against the capturing register, and the input's hold check wants two
+buffers on the same path. Padded without the margin, such a path fell from
+30 ps to 4 ps of setup slack.
 
 Hold repair
 ~~~~~~~~~~~
@@ -483,8 +511,12 @@ uncertainty and no more:
    40 ps) and the miss, so that only the short paths through that pin slow
    down. Up to four such rounds are made.
 #. After detailed route, in a stage of its own, on parasitics extracted with
-   the extraction rules, to ``ROUTE_HOLD_MARGIN`` (2 ps), with setup kept.
+   the extraction rules, to ``ROUTE_HOLD_MARGIN`` (5 ps), with setup kept.
    The changed nets are routed again, and a round that loses is undone.
+   Misses left over are mended ahead of a load pin as above. The stage
+   lists every end still under the margin and ends with one line of its
+   worst hold against the margin, and the route check fails a stage that
+   ends short of it.
 
 The tree stage repairs no hold. Release 1.0 repaired hold there on
 placement estimates that took the register clocks 13 to 22 ps and the macro
