@@ -1,0 +1,261 @@
+Clock tree
+==========
+
+Release 1.1 closed at +5.4 ps of setup at SS, against the 15 ps that the
+plan keeps for the kit update (Timing, Stage budget), and the ECO left
++4.1 ps. This record tables the 1.1 tree, finds where the setup margin went,
+and gives the tree and repair change that followed, with figures before and
+after.
+
+``make clock-table`` writes the tables (``scripts/clock_tree_table.tcl`` and
+``.py``). It walks each clock from its port through buffers and gates to the
+register and SRAM clock pins, and splits the 200 worst register-to-register
+setup paths of ``core_clk`` in func mode at SS into logic, wire and clock.
+The clock part is the skew loss, launch latency minus capture latency minus
+the pessimism removed on the common clock path. Of that, the raw skew is the
+same difference with the 5% derates taken out, and the rest is what the
+derates cost on the part of the clock path that launch and capture do not
+share. Every figure here is at SS on the sign-off parasitics of the layout
+named, unless the table says otherwise.
+
+The 1.1 tree
+------------
+
+The 1.1 figures come from the whole sign-off run of commit 02ae197, whose
+layout is byte-identical to release 1.1 (``runs/release_1_1.rst``).
+
+.. list-table:: Release 1.1, register clock pins of core_clk at SS
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Levels
+     - Insertion, late (ps)
+   * - Gated registers (853 gates)
+     - 23,553
+     - 7 to 9, mean 8.05
+     - 354 to 401, mean 373
+   * - Ungated registers
+     - 6,748
+     - 7 to 9, mean 8.01
+     - 359 to 387, mean 376
+   * - SRAM clock pins
+     - 19
+     - 5 to 6
+     - 275 to 327
+
+The tree starts with a ``BUFx16f`` at the port on the west edge, which
+drives a second ``BUFx16f`` in the middle of the die 134 um away (107 ps).
+Four more levels of ``BUFx8`` and ``BUFx12`` reach the gates and leaves, and
+below the gates sit one to three more levels. Level 7 held 1,082 cells with a
+mean fanout of 2.3, 694 of them ``BUFx4``. These are padding: they delay the
+branches that could be reached early to the time of the latest ones.
+
+The latest branches are gates whose registers are spread over the die. A
+gate sits next to the centroid of its registers (median 1.0 um, 90% within
+16.5 um), but 145 of the 853 gates drive registers spread over more than
+100 um (9,398 registers in all). The six gates fed earliest, 215 to 226 ps
+from the port, have registers over 212 to 321 um and three buffer levels
+behind the gate. One of them is ``u_buffer.g_antenna[0].u_acc.u_street_gate``
+with 147 registers over 269 um. Everything else waits for them, which puts
+the register mean at 373 ps. The clock share of power record found the same
+buffers from the power side (``runs/clock_power.rst``): 612 single-load
+``BUFx4`` that take 1.5 mW.
+
+.. list-table:: Release 1.1, the 200 worst register paths at SS (ps)
+   :header-rows: 1
+
+   * -
+     - Slack
+     - Logic
+     - Launch
+     - Capture
+     - Pessimism removed
+     - Skew loss
+     - Raw skew
+     - Derate loss
+   * - Mean
+     - 27.4
+     - 573.9
+     - 372.9
+     - 316.1
+     - 22.6
+     - 34.2
+     - 22.4
+     - 11.8
+   * - Worst path
+     - 5.0
+     - 583.0
+     - 373.5
+     - 320.6
+     - 13.8
+     - 39.1
+     - 18.2
+     - 20.9
+
+The worst path runs from ``q_cos_digits[0]`` to ``q_cos_product[50]`` in
+lane 0, from the operand gate's branch to the product gate's. The two gates
+hang from different branches of the third level, so the launch and capture
+clocks share only the port buffer and the middle buffer, and the derates act
+on 265 ps of clock on either side: 20.9 ps. Lane 1 has the same pair of gates
+under one fifth-level buffer and loses 18 ps on the same paths. Of the 200
+paths, 194 run between two gated branches, the common point lies 2 to 6
+cells below the port (mean 3.3), and 108 lose more than the tree's 30 ps skew
+bound once the derates are counted (11 of them gating checks at a gate's
+enable). By raw skew alone none of the register paths exceeds 30 ps. The
+tree therefore kept its own bound, and what cost the margin is the depth of
+the tree and the shallow common points.
+
+The change
+----------
+
+Three changes were made together, all at the tree stage and the repairs
+after it:
+
+#. Clock gates are copied out to their clusters of registers while the tree
+   is built (the tree builder's own option, ``tools/tools.mk``). Each copy
+   drives the registers beside it, so no gated branch spans the die and no
+   branch needs padding to wait for one.
+#. The leaves aim at a 60 ps slew at the registers, in place of the 37.5 ps
+   that the libraries give. That takes a level out of the tree.
+#. Setup is repaired to ``SETUP_SLACK_MARGIN`` (25 ps) after the tree and on
+   global routes, and hold repair on global routes keeps that margin. The
+   last part is needed because of the port inputs. Their budgets count from
+   a reference register's clock, which gets no pessimism credit against the
+   capturing register, and their hold checks want two buffers on the same
+   paths. Without it, hold repair took a port path from 30.1 ps to 5.7 ps
+   of setup slack on global routes (run 4 below).
+
+The runs below were made with ``make THREADS=8 final`` in folders of their
+own, from the placement of release 1.1's flow. Setup and hold are the flow's
+final stage, on the flow's extraction; the register mean is midway between
+early and late, from the final clock report. Overflow is at the first and the
+last route of the global-route stage.
+
+.. list-table:: Tree runs (flow figures, ps)
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Setup margin
+     - Setup at SS
+     - Hold at FF
+     - Hold buffers
+     - Register mean at SS
+     - Overflow
+   * - 1.1
+     - stock
+     - 0
+     - +2.5
+     - +5.0
+     - 1,966
+     - 343.7
+     - 30 / 15
+   * - 2
+     - gates copied, 60 ps slew
+     - 20
+     - +16.0
+     - +5.1
+     - 1,488
+     - 347.9
+     - 15 / 4
+   * - 4
+     - gates copied, 60 ps slew
+     - 25
+     - +4.0
+     - +5.1
+     - 1,394
+     - 313.6
+     - 43 / 18
+   * - 5
+     - as 4, ``BUFx16f`` in the tree
+     - 25
+     - +4.8
+     - +5.0
+     - 1,364
+     - 357.1
+     - 54 / 16
+   * - 6
+     - as 4
+     - 25, kept by hold repair
+     - +28.6
+     - +5.1
+     - 1,393
+     - 314.1
+     - 43 / 18
+
+Run 2 reached +13.8 ps at sign-off. Its worst path was the port input
+``fft_prb[0]`` into ``u_input_stage.prb_offset_q[8]`` with two hold buffers
+(55 ps) on it, which is why run 6 has hold repair keep the setup margin.
+``BUFx16f`` in the tree's buffer list (run 5) made the tree stage look
+better on placement estimates and worse on global routes, so it was dropped.
+The register mean moves by 30 ps between runs 2 and 4, which differ only in
+the repair margin, because setup repair also adjusts the tree a little where
+a path misses by a few percent.
+
+Run 6 at sign-off
+-----------------
+
+Run 6 is the flow of commit 25e5ced. ``signoff run --only slack`` on its
+layout gave the slacks below, and the tables above were made again on its
+sign-off parasitics.
+
+.. list-table:: Run 6 against release 1.1, sign-off (ps)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - Run 6
+   * - Setup, func and bist, SS / TT / FF
+     - +5.4 / +126.8 / +183.1
+     - +35.2 / +134.7 / +180.2
+   * - Hold, SS / TT / FF
+     - +11.4 / +8.4 / +2.2
+     - +12.1 / +8.3 / +1.8
+   * - Register clock mean, late at SS
+     - 373.4
+     - 349.8
+   * - Levels to the registers, mean
+     - 8.04
+     - 7.17
+   * - Clock gates (copies included)
+     - 853
+     - 2,060
+   * - Worst register path
+     - +5.0, skew loss 39.1 (raw 18.2, derate 20.9)
+     - +35.9, skew loss 36.3 (raw 24.3, derate 12.0)
+   * - The 1.1 worst 200 pairs on this tree: skew loss mean / derate loss mean
+     - 34.2 / 11.8
+     - 21.6 / 2.8
+   * - Register paths among the worst 200 losing over 30 ps, with derates
+     - 97
+     - 52
+   * - Register paths among the worst 200 over 30 ps by raw skew
+     - 0
+     - 3, by at most 1.4 ps
+   * - Hold buffers
+     - 1,966
+     - 1,393
+   * - Instances
+     - 110,927
+     - 109,847
+
+The worst setup path at sign-off is now the port input ``fft_prb[0]`` into
+``prb_offset_q[4]`` (+35.2 ps), and the worst register path starts at
+``u_prep.phase_symbol[0]`` (+35.9 ps). The kit-update ECO on run 6 kept
++27.9 ps at SS and +5.1 ps at FF in the flow, with 3,035 banned buffers
+replaced and 13 instances changed beyond them.
+
+What stays open
+---------------
+
+* Register paths still lose more than 30 ps to the clock once the derates
+  are counted (52 of the worst 200). Their common point lies 3 to 5 cells
+  below the port, and the derates act on about 250 ps of clock on each
+  side. Only a shorter tree or a deeper common point for the registers that
+  talk to each other would shorten that.
+* Eight SRAM inputs among the worst 200 lose 86 ps of raw skew. That is the
+  SRAM clock lead, which is chosen (Timing, Clock trees), and their paths keep
+  44 ps of slack.
+* Hold at FF on the sign-off parasitics is +1.8 ps, against +5.1 ps in the
+  flow. The difference is that of the two extractions (design review, H1).
