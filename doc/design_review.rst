@@ -288,19 +288,25 @@ target, and minor otherwise.
        FF by 0.4 ps on three such hops.
      - serious
      - The routed margin is 5 ps, and what repair leaves under it is mended
-       ahead of a load pin. The worst single difference still exceeds 5 ps,
-       so a hop that starts near the margin can miss. This stays open.
-       On the 5 ps layout, the 1,108 worst hold ends at FF that both list
-       lose at most 4.4 ps under the sign-off parasitics (95th percentile
-       2.2 ps, median 0.6 ps), none more than 5 ps; the capture clock
-       arrives 2.7 ps later at the median and up to 7.2 ps later on scan
-       hops. The flow's worst end reads +4.3 ps in the sign-off modes
-       against +5.0 ps in the flow's own constraints. Which part of the
-       wires the two extractions price apart was not traced.
-     - Sign-off slack run on the 5 ps layout (hold +2.2 ps at FF), the
-       whole run in ``runs/release_1_1.rst``, and ``make
-       extraction-compare`` on the layout of commit 7a95a78 against that
-       whole run's parasitics.
+       ahead of a load pin. On the release 1.1 layout the 1,108 worst hold
+       ends at FF lose at most 4.4 ps under the sign-off parasitics (95th
+       percentile 2.2 ps), and sign-off keeps +2.2 ps. The loss is
+       systematic. On the ten worst scan hops between clock leaves the
+       capture clock arrives 5.1 ps later, the launch clock 2.8 ps later and
+       the data stage 1.5 ps sooner. The clock nets agree within 2% in total
+       capacitance and resistance, but the sign-off parasitics place more of
+       the capacitance behind the resistance of long M6 and M7 trunks, up to
+       2.9 ps on one trunk behind a clock gate, and read 10 to 19% less
+       capacitance on nets mostly in M2 to M5. Neither a finer coupling
+       model nor unmerged resistors in either extraction closed the gap. The
+       extraction that the routed hold stage times on is what should change,
+       since a larger margin would pad every end for a difference that sits
+       on a few wires, so the margin stays at 5 ps and the finding stays
+       open. The tree of release 1.2 reads +1.8 ps at FF at sign-off
+       against +5.1 ps in the flow (``runs/clock_tree.rst``).
+     - ``make extraction-compare`` and ``make extraction-trace`` on the
+       release 1.1 layout against its sign-off parasitics, and the sign-off
+       slack runs in ``runs/release_1_1.rst`` and ``runs/clock_tree.rst``.
    * - H2
      - The kit-update ECO repaired hold to 0 with only missing ends padded.
        The swap took FF hold from +1.2 to -1.0 ps and repair stopped at
@@ -313,9 +319,14 @@ target, and minor otherwise.
    * - H3
      - Nothing fails when the routed stage ends short of its own margin.
      - minor
-     - Not changed. The route check fails on negative slack, and sign-off
-       judges hold. The stage prints its worst hold.
-     - ``make check-route``.
+     - The routed stage lists every hold end still under its margin after
+       the last mending round and ends with one line of its worst hold
+       against the margin. The route check reads that line and fails on a
+       worst hold under ``ROUTE_HOLD_MARGIN``, an end under it, a failed
+       insertion, or a missing or unreadable line.
+     - ``make check-route``, and ``make check-route-bad`` on a copy of the
+       stage's log whose line is 0.1 ps under the margin and on one without
+       the line.
    * - H4
      - The flow never times TT, which sign-off does.
      - minor
@@ -340,19 +351,32 @@ target, and minor otherwise.
    * - H7
      - Shift-mode hold on scan hops, with ``test_se`` free in the flow.
      - minor
-     - None needed. The hops are repaired in the flow. The reviewer found
-       no shift end under 15 ps, but timed no register behind a clock gate
-       held open.
-     - Sign-off shift mode and ``make scan-shift``.
+     - None needed. All 23,629 registers behind the 853 clock gates of
+       release 1.1 are scan registers, and the hops into and out of each
+       are timed in shift mode at SS, TT and FF with the gates' SE pins
+       freed and ``test_se`` held at 1 on every other load. The worst ends
+       are +11.5 ps at SS, +8.4 ps at TT and +2.2 ps at FF, the ends and
+       figures that sign-off reads in shift mode. With the kit's Liberty,
+       OpenSTA passes no rising edge through a gate held open and leaves
+       these registers untimed. Sign-off times them, and so does the
+       router's timer.
+     - ``make shift-hold`` and sign-off shift mode.
    * - H8
      - The mending script places its buffer at the corner of the chosen
        pin's cell, which for a macro can be far from the pin. It does not
        report misses left after its fourth round, has no guard around the
        insertion, and the hold buffer count leaves its buffers out.
      - minor
-     - Not changed for release 1.1. Its nine buffers sit on cell pins and a
-       port buffer, and the records count them apart.
-     - ``runs/hold_padding.rst``.
+     - The buffer is placed at the load pin, and for a macro pin just
+       outside the macro and its halo across the pin's edge, before legal
+       placement. Each insertion is read back, and a failed insertion, an
+       unconnected buffer or a pin whose net did not change is named in the
+       log and counted. The ends left after the fourth round are listed with
+       their slack (H3), and the hold buffer count includes the mending
+       buffers. On six SRAM inputs of the release 1.1 layout the buffer
+       landed 2.5 to 3.1 um from the pin, where the cell's corner gave up
+       to 103 um.
+     - The route-hold log and ``make check-route``.
    * - H9
      - No antenna report is written after the routed stage, and its own
        incremental global routes are not counted in the overflow.
