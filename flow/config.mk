@@ -94,9 +94,9 @@ export HOLD_SLACK_MARGIN = 5
 export HOLD_MEND_BUFFER = BUFx3_ASAP7_75t_R
 export HOLD_MEND_SETUP_COST = 40
 # Hold slack kept on the extracted wires of the routed design, the stage
-# after detailed route (ps). Sign-off read the ten worst hold ends at FF 1.8
-# to 3.0 ps worse than the flow's extraction, and three missed by 0.4 ps
-# at a margin of 2.
+# after detailed route (ps). Sign-off reads single hold ends at FF up to
+# 4.9 ps worse than the flow's extraction, and three missed by 0.4 ps at a
+# margin of 2 (doc/design_review.rst, H1).
 export ROUTE_HOLD_MARGIN = 5
 
 # Global and detailed route

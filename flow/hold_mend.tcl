@@ -5,8 +5,9 @@
 # one, the carry chain that joins a port bit to an adder's long path). Such a
 # miss is mended here by a buffer ahead of one load pin of the early path:
 # the pin nearest the path's start whose worst setup slack still covers the
-# buffer at the slow corner, so that only the short paths through that pin
-# are slowed. One call is one round, a buffer at each missing end point; the
+# buffer at the slow corner and the setup margin that repair keeps
+# (SETUP_SLACK_MARGIN), so that only the short paths through that pin are
+# slowed. One call is one round, a buffer at each missing end point; the
 # caller places the buffers, routes and times again before the next round.
 # Returns the number of buffers added; their names start with holdmend. An
 # insertion that fails its checks is warned of and kept in hold_mend_failed,
@@ -133,6 +134,10 @@ proc hold_mend_buffer {end pin buffer_cell} {
 
 proc hold_mend {margin buffer_cell slow_cost} {
   set added 0
+  set setup_margin 0
+  if {[info exists ::env(SETUP_SLACK_MARGIN)] && $::env(SETUP_SLACK_MARGIN) ne ""} {
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+  }
   foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
       -endpoint_path_count 1 -sort_by_slack] {
     set end [get_full_name [get_property $path endpoint]]
@@ -143,7 +148,7 @@ proc hold_mend {margin buffer_cell slow_cost} {
         continue
       }
       set setup [get_property $pin slack_max]
-      if {$setup eq "" || $setup > $slow_cost + $need} {
+      if {$setup eq "" || $setup > $setup_margin + $slow_cost + $need} {
         set chosen $pin
         break
       }
