@@ -1,4 +1,6 @@
-# Supply stacks over the buffer macros
+# Supply stacks: fewer over the buffer macros, narrow M6 pads everywhere
+
+# Stacks over the buffer macros
 # The east-west buses cross the buffers on M6, and every M4 to M9 stack
 # blocks the M6 tracks beside its stripe. A buffer draws 3.5 mW, which half
 # the stacks carry, so each stripe keeps its stacks under every second strap
@@ -95,3 +97,60 @@ foreach net_name {VDD VSS} {
 }
 
 utl::info FLW 960 "$removed vias and patches of supply stacks taken off the buffer macros"
+
+# M6 pads of the stacks
+# The grid builder encloses the V5 cut on all four sides, so its M6 pad is
+# 54 nm tall and the patch that joins it to the V6 pad makes the whole M6
+# shape that tall. Wide metal wants 72 nm of spacing, so each stack closed two
+# to four M6 tracks, and global route overflowed on M6 at the macro pin edges
+# and in the street. The V5 cut gets the enclosure of the kit's own VIA56
+# instead (none above and below), which leaves the M6 shape the 32 nm V6 pad,
+# one track wide, and the patch goes.
+set narrow_vias {}
+set narrowed 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pads {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL" || ![$via hasParams] || [[$via getTopLayer] getName] ne "M6"} {
+        continue
+      }
+      set params [$via getViaParams]
+      if {[$params getYTopEnclosure] == 0} {
+        continue
+      }
+      set name "[$via getName]_narrow"
+      if {![dict exists $narrow_vias $name]} {
+        set narrow [odb::dbVia_create $block $name]
+        $narrow setViaGenerateRule [$via getViaGenerateRule]
+        $params setYTopEnclosure 0
+        $narrow setViaParams $params
+        dict set narrow_vias $name $narrow
+      }
+      lassign [$wire getViaXY] x y
+      set type [$wire getWireShapeType]
+      odb::dbSBox_destroy $wire
+      odb::dbSBox_create $swire [dict get $narrow_vias $name] $x $y $type
+      dict set pads "$x $y" 1
+      incr narrowed
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getWireShapeType] ne "DRCFILL" || [[$wire getTechLayer] getName] ne "M6"} {
+        continue
+      }
+      set center "[expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]"
+      if {[dict exists $pads $center]} {
+        odb::dbSBox_destroy $wire
+      }
+    }
+  }
+}
+
+utl::info FLW 964 "$narrowed V5 cuts of supply stacks narrowed to one M6 track"
