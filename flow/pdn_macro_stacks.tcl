@@ -126,10 +126,13 @@ foreach net_name {VDD VSS} {
       }
       set name "[$via getName]_narrow"
       if {![dict exists $narrow_vias $name]} {
-        set narrow [odb::dbVia_create $block $name]
-        $narrow setViaGenerateRule [$via getViaGenerateRule]
-        $params setYTopEnclosure 0
-        $narrow setViaParams $params
+        set narrow [$block findVia $name]
+        if {$narrow eq "NULL"} {
+          set narrow [odb::dbVia_create $block $name]
+          $narrow setViaGenerateRule [$via getViaGenerateRule]
+          $params setYTopEnclosure 0
+          $narrow setViaParams $params
+        }
         dict set narrow_vias $name $narrow
       }
       lassign [$wire getViaXY] x y
