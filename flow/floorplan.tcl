@@ -99,3 +99,21 @@ for {set antenna 0} {$antenna < 4} {incr antenna} {
   $blockage setMaxDensity $mouth_density
   $blockage setSoft
 }
+
+# Channel ends
+# The address, clock and control pins of every buffer sit at its outer end,
+# and the logic that the placer packs beside them sends its east-west nets
+# along the die's edge, where M6 is the only horizontal layer over the macros.
+# A soft blockage at each channel end spreads that logic over more rows.
+set end_density 40.0
+set end_height 8.0
+for {set antenna 0} {$antenna < 4} {incr antenna} {
+  set left [expr {$core_left + $west_width + $antenna * (2 * $buffer_width + $channel_width) + $buffer_width + $halo}]
+  set right [expr {$left + $channel_width - 2 * $halo}]
+  foreach {bottom top} [list $core_bottom [expr {$core_bottom + $end_height}] [expr {$core_top - $end_height}] $core_top] {
+    set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+      [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+    $blockage setMaxDensity $end_density
+    $blockage setSoft
+  }
+}
