@@ -47,9 +47,12 @@ if {$east_pair} {
 # Via stacks
 # Three cut columns a stack keep the M7 pads under the deck's 640 nm limit
 # on horizontal width, and the cut pitch keeps the V6 and V8 arrays apart,
-# which pdngen's defaults do not.
+# which pdngen's defaults do not. The rail stacks' M4 and M6 pads are put on
+# routing tracks, because a pad between two tracks closes both for the
+# street's east-west nets. The buffer stacks keep their places, since moving
+# them cost M5 and M7 more than it gave M6.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 3
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 3 -ongrid {M4 M6}
 
 # Macros
 # Buffers and tables carry their supplies as M4 stripes across their width,
