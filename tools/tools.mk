@@ -206,10 +206,11 @@ define write_scan_netlist
 endef
 
 # Routed design against the CI targets. $(1) is the database, $(2) the
-# routed hold stage's log, by default the build's own.
+# routed hold stage's log and $(3) the global route log, by default the
+# build's own.
 define run_route_check
 	env CHECK_DB=$(abspath $(1)) CHECK_DRC=$(abspath $(ORFS_REPORTS))/5_route_drc.rpt \
-	    CHECK_GRT_LOG=$(abspath $(ORFS_LOGS))/5_1_grt.log \
+	    CHECK_GRT_LOG=$(abspath $(or $(3),$(ORFS_LOGS)/5_1_grt.log)) \
 	    CHECK_ROUTE_HOLD_LOG=$(abspath $(or $(2),$(ORFS_LOGS)/5_2_1_route_hold.log)) CHECK_CONFIG=$(abspath flow/config.mk) \
 	    CHECK_TIMING=$(abspath $(ORFS_REPORTS))/6_final_timing.rpt CHECK_PENDING=signoff/pending \
 	  $(PNR_EXE) -exit scripts/check_route.tcl
