@@ -232,8 +232,11 @@ GRT_INPUTS := $(ORFS_RESULTS)/4_cts.odb flow/config.mk flow/grt_repair.tcl flow/
 $(STAMP_DIR)/grt: $(ORFS_RESULTS)/4_cts.odb FORCE
 	$(call content_stamp,$(GRT_INPUTS),$(FLOW_HOME))
 
+# The router writes a congestion report only for a route that leaves
+# overflow, so the reports of an earlier run go first.
 $(ORFS_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt
 	$(call stage_start,grt)
+	rm -f $(ORFS_REPORTS)/congestion*.rpt
 	$(run_layout_global_route)
 	$(call stage_end,grt)
 
@@ -286,7 +289,8 @@ check-route: $(ORFS_RESULTS)/6_final.gds
 	$(call run_route_check,$(ORFS_RESULTS)/6_final.odb)
 
 # The same check on a copy with the wires of pt_valid taken out, which must
-# fail. Then on two copies of the routed hold stage's log, one whose summary
+# fail. Then on the global route log with one edge left over by its last
+# route, and on two copies of the routed hold stage's log, one whose summary
 # line gives a worst hold 0.1 ps under the margin (its verdict left as it
 # was) and one without the line, which must each fail.
 ROUTE_HOLD_LOG := $(ORFS_LOGS)/5_2_1_route_hold.log
@@ -301,6 +305,15 @@ check-route-bad: $(ORFS_RESULTS)/6_final.gds
 	  echo "check-route-bad: the check failed on the unrouted net, as it must"; \
 	else \
 	  cat $(CHECK_DIR)/unrouted.log; echo "check-route-bad: the check failed for another reason"; exit 1; \
+	fi
+	@{ cat $(ORFS_LOGS)/5_1_grt.log; \
+	  echo '[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.'; } > $(CHECK_DIR)/overflow_grt.log
+	@if $(call run_route_check,$(ORFS_RESULTS)/6_final.odb,,$(CHECK_DIR)/overflow_grt.log) > $(CHECK_DIR)/overflow.log 2>&1; then \
+	  cat $(CHECK_DIR)/overflow.log; echo "check-route-bad: the check passed an edge over at the last route"; exit 1; \
+	elif grep '^FAIL global route: .* and 1 after the last' $(CHECK_DIR)/overflow.log; then \
+	  echo "check-route-bad: the check failed on the edge over, as it must"; \
+	else \
+	  cat $(CHECK_DIR)/overflow.log; echo "check-route-bad: the check failed for another reason"; exit 1; \
 	fi
 	@test -n "$(ROUTE_HOLD_SETTING)" || { echo "check-route-bad: no ROUTE_HOLD_MARGIN in flow/config.mk"; exit 1; }
 	sed -E "s/^(hold margin of route_hold: worst hold )-?[0-9.]+ ps/\1$$(awk 'BEGIN { printf "%.2f", $(ROUTE_HOLD_SETTING) - 0.1 }') ps/" \

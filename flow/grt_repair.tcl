@@ -18,10 +18,12 @@ proc hold_buffer_count {} {
   return $count
 }
 
+# The route is echoed into the log, since the route check counts the routes
+# there and an incremental route that leaves no overflow prints nothing.
 proc reroute_changed {report} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
 }
 
 estimate_parasitics -global_routing
@@ -56,7 +58,7 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   set mended [hold_mend $::env(HOLD_SLACK_MARGIN) $::env(HOLD_MEND_BUFFER) $::env(HOLD_MEND_SETUP_COST)]
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_mend.rpt
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_mend.rpt
   if {$mended == 0} {
     break
   }

@@ -112,26 +112,52 @@ result [expr {$markers == 0 || $drc_key ne ""}] "router DRC" \
   "$markers markers in [file tail $::env(CHECK_DRC)][expr {$drc_key ne "" ? ", pending as $drc_key" : ""}]"
 
 # Global route overflow
-# The last overflow line of the global route log counts, since repair and the
-# reroute after it come later in the same log.
+# Every route of the stage is echoed in the log. A full route gives its count
+# of edges over the derated capacity in the total row of its congestion
+# table, and an incremental route prints a count only when edges are over, so
+# an incremental route with no such line left none. The first route and the
+# last one count.
 if {[info exists ::env(CHECK_GRT_LOG)] && $::env(CHECK_GRT_LOG) ne ""} {
   set grt_file [open $::env(CHECK_GRT_LOG)]
-  set overflow ""
+  set routes {}
+  set full_routes_read 1
+  set stray 0
   while {[gets $grt_file line] >= 0} {
-    if {[regexp {GRT-9038\] Overflow: ([0-9]+) tracks} $line -> tracks] ||
-        [regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $line -> tracks]} {
-      set overflow $tracks
+    if {[regexp {^global_route\M} $line]} {
+      if {[regexp -- {-start_incremental} $line]} {
+        continue
+      }
+      if {[llength $routes] > 0 && [lindex $routes end 0] eq "full" && [lindex $routes end 1] eq ""} {
+        set full_routes_read 0
+      }
+      lappend routes [list [expr {[regexp -- {-end_incremental} $line] ? "incremental" : "full"}] \
+        [expr {[regexp -- {-end_incremental} $line] ? 0 : ""}]]
+    } elseif {[regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $line -> tracks] ||
+        [regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$} $line -> tracks]} {
+      if {[llength $routes] == 0} {
+        incr stray
+      } else {
+        lset routes end 1 $tracks
+      }
     }
   }
   close $grt_file
+  if {[llength $routes] > 0 && [lindex $routes end 0] eq "full" && [lindex $routes end 1] eq ""} {
+    set full_routes_read 0
+  }
   set grt_listed [expr {"grt_overflow" in $pending_keys}]
-  if {$overflow eq ""} {
-    result 0 "global route" "no overflow line in [file tail $::env(CHECK_GRT_LOG)]"
-  } elseif {$grt_listed && $overflow == 0} {
-    result 0 "global route" "0 tracks over, but grt_overflow is listed as pending"
+  if {[llength $routes] == 0 || $stray > 0 || !$full_routes_read} {
+    result 0 "global route" "[llength $routes] routes read from [file tail $::env(CHECK_GRT_LOG)], $stray counts before the first, every full route with its congestion table wanted"
   } else {
-    result [expr {$overflow == 0 || $grt_listed}] "global route" \
-      "$overflow tracks over the derated capacity[expr {$grt_listed && $overflow > 0 ? ", pending as grt_overflow" : ""}]"
+    set first [lindex $routes 0 1]
+    set last [lindex $routes end 1]
+    set over [expr {$first > 0 || $last > 0}]
+    set detail "$first tracks over the derated capacity after the first of [llength $routes] routes and $last after the last"
+    if {$grt_listed && !$over} {
+      result 0 "global route" "$detail, but grt_overflow is listed as pending"
+    } else {
+      result [expr {!$over || $grt_listed}] "global route" "$detail[expr {$grt_listed ? ", pending as grt_overflow" : ""}]"
+    }
   }
 } else {
   puts "SKIP global route: no log given"
