@@ -1,4 +1,4 @@
-# Supply stacks: fewer over the buffer macros, narrow M6 pads everywhere
+# Supply stacks: fewer over the buffer macros, narrow M6 pads
 
 # Stacks over the buffer macros
 # The east-west buses cross the buffers on M6, and every M4 to M9 stack
@@ -105,11 +105,28 @@ utl::info FLW 960 "$removed vias and patches of supply stacks taken off the buff
 # to four M6 tracks, and global route overflowed on M6 at the macro pin edges
 # and in the street. The V5 cut gets the enclosure of the kit's own VIA56
 # instead (none above and below), which leaves the M6 shape the 32 nm V6 pad,
-# one track wide, and the patch goes.
+# one track wide, and the patch goes. The V5 pad is stretched to 72 nm along
+# its track, because where a strap just reaches the end of a rail the V6 has
+# a single cut, and its 54 nm pad alone is under the kit's minimum M6 area of
+# 0.0021875 um2.
+set pad_length [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
 set narrow_vias {}
 set narrowed 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
+  set v6_pads {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getBlockVia]
+      if {$via eq "NULL" || ![$via hasParams] || [[$via getBottomLayer] getName] ne "M6"} {
+        continue
+      }
+      dict set v6_pads [join [$wire getViaXY]] 1
+    }
+  }
   set pads {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
@@ -118,6 +135,10 @@ foreach net_name {VDD VSS} {
       }
       set via [$wire getBlockVia]
       if {$via eq "NULL" || ![$via hasParams] || [[$via getTopLayer] getName] ne "M6"} {
+        continue
+      }
+      set place [join [$wire getViaXY]]
+      if {![dict exists $v6_pads $place]} {
         continue
       }
       set params [$via getViaParams]
@@ -131,6 +152,7 @@ foreach net_name {VDD VSS} {
           set narrow [odb::dbVia_create $block $name]
           $narrow setViaGenerateRule [$via getViaGenerateRule]
           $params setYTopEnclosure 0
+          $params setXTopEnclosure [expr {max([$params getXTopEnclosure], ($pad_length - [$params getXCutSize]) / 2)}]
           $narrow setViaParams $params
         }
         dict set narrow_vias $name $narrow
@@ -139,7 +161,7 @@ foreach net_name {VDD VSS} {
       set type [$wire getWireShapeType]
       odb::dbSBox_destroy $wire
       odb::dbSBox_create $swire [dict get $narrow_vias $name] $x $y $type
-      dict set pads "$x $y" 1
+      dict set pads $place 1
       incr narrowed
     }
   }
