@@ -45,14 +45,18 @@ if {$east_pair} {
 }
 
 # Via stacks
-# Three cut columns a stack keep the M7 pads under the deck's 640 nm limit
-# on horizontal width, and the cut pitch keeps the V6 and V8 arrays apart,
-# which pdngen's defaults do not. The rail stacks' M4 and M6 pads are put on
-# routing tracks, because a pad between two tracks closes both for the
-# street's east-west nets. The buffer stacks keep their places, since moving
-# them cost M5 and M7 more than it gave M6.
+# A rail stack has one cut on each via layer. With three columns its pads on
+# M3, M5 and M7 were about 0.26 um wide and closed six to eight tracks of the
+# north-south nets in the channels and the west region, which global route
+# could not clear. A rail stack carries some 10 uA. The rail stacks' M4 and
+# M6 pads are put on routing tracks, because a pad between two tracks closes
+# both for the street's east-west nets. The macro stacks keep three columns,
+# which hold their M7 pads under the deck's 640 nm limit on horizontal width,
+# and their places, since moving them cost M5 and M7 more than it gave M6.
+# The cut pitch keeps the V6 and V8 arrays apart, which pdngen's defaults do
+# not.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 3 -ongrid {M4 M6}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 1 -ongrid {M4 M6}
 
 # Macros
 # Buffers and tables carry their supplies as M4 stripes across their width,

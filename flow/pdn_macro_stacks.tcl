@@ -179,3 +179,69 @@ foreach net_name {VDD VSS} {
 }
 
 utl::info FLW 964 "$narrowed V5 cuts of supply stacks narrowed to one M6 track"
+
+# M5 pads of the stacks
+# Where a stack has single cuts, its M5 pieces differ in width: a 24 nm patch
+# under VIA45 and the 46 nm pad of V5. M5 takes rectangles only, so each
+# stack's M5 becomes one patch over all of its pieces.
+set merged 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pieces {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        lassign [$wire getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getName] eq "M5"} {
+            dict lappend pieces $x [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] {} $swire]
+          }
+        }
+      } elseif {[[$wire getTechLayer] getName] eq "M5"} {
+        dict lappend pieces [expr {([$wire xMin] + [$wire xMax]) / 2}] \
+          [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $wire $swire]
+      }
+    }
+  }
+  dict for {x column} $pieces {
+    set groups {}
+    set group {}
+    set group_top ""
+    foreach piece [lsort -integer -index 1 $column] {
+      if {[llength $group] > 0 && [lindex $piece 1] > $group_top} {
+        lappend groups $group
+        set group {}
+      }
+      if {[llength $group] == 0} {
+        set group_top [lindex $piece 3]
+      }
+      lappend group $piece
+      set group_top [expr {max($group_top, [lindex $piece 3])}]
+    }
+    lappend groups $group
+    foreach group $groups {
+      set left [tcl::mathfunc::min {*}[lmap piece $group {lindex $piece 0}]]
+      set bottom [tcl::mathfunc::min {*}[lmap piece $group {lindex $piece 1}]]
+      set right [tcl::mathfunc::max {*}[lmap piece $group {lindex $piece 2}]]
+      set top [tcl::mathfunc::max {*}[lmap piece $group {lindex $piece 3}]]
+      if {[list $left $bottom $right $top] in [lmap piece $group {lrange $piece 0 3}]} {
+        continue
+      }
+      foreach piece $group {
+        if {[lindex $piece 4] ne ""} {
+          odb::dbSBox_destroy [lindex $piece 4]
+        }
+      }
+      odb::dbSBox_create [lindex $group 0 5] [[ord::get_db_tech] findLayer M5] $left $bottom $right $top DRCFILL
+      incr merged
+    }
+  }
+}
+
+utl::info FLW 965 "$merged supply stacks given one M5 patch"
