@@ -60,7 +60,7 @@ define stage_end
 	@echo "$(1) $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/.$(1)_start) )) s at $(THREADS) threads" >> $(BUILD_DIR)/stage_times.txt
 endef
 
-.PHONY: all flow synth floorplan place floorplan-sizes check-floorplan check-floorplan-bad check-pins check-pins-bad \
+.PHONY: all flow synth floorplan place floorplan-sizes placement-growth placement-growth-bad check-floorplan check-floorplan-bad check-pins check-pins-bad \
 	early equivalence equivalence-bad cts grt route route-hold final check-route check-route-bad check-scan check-scan-bad \
 	clean FORCE
 
@@ -112,6 +112,29 @@ floorplan-sizes: $(SYNTH_DIR)/$(DESIGN).v
 	env SIZE_NETLIST=$< SIZE_TOP=$(DESIGN) SIZE_SETTINGS=$(FLOORPLAN_SETTINGS) SIZE_LEFS="$(SYNTH_LEFS)" \
 	    FP_CHANNEL_CELLS='$(FP_CHANNEL_CELLS)' FP_STREET_CELLS='$(FP_STREET_CELLS)' FP_EAST_CELLS='$(FP_EAST_CELLS)' \
 	  openroad -no_splash -no_init -exit scripts/size_floorplan.tcl
+
+# Growth of the cell area from synthesis to placement, measured on the placed
+# design and written into the floorplan settings. The settings are an input
+# of the floorplan, so the layout is redone when the figure changes.
+GROWTH_ARGS = $(addprefix --lef ,$(SYNTH_LEFS)) $(addprefix --macro ,$(MACRO_CELLS)) --netlist $(SYNTH_DIR)/$(DESIGN).v
+
+placement-growth: $(ORFS_RESULTS)/3_place.def
+	python3 scripts/placement_growth.py $(GROWTH_ARGS) --def $< --settings $(FLOORPLAN_SETTINGS)
+
+# The same measurement on a copy of the placed design cut off inside its
+# components, which must fail and leave the settings as they are.
+placement-growth-bad: $(ORFS_RESULTS)/3_place.def
+	@mkdir -p $(CHECK_DIR)
+	awk '/^END COMPONENTS/ { exit } { print } /^COMPONENTS/ { count = 0 } /^ *- / && ++count == 1000 { print "END COMPONENTS" ; exit }' $< > $(CHECK_DIR)/cut_components.def
+	@cp $(FLOORPLAN_SETTINGS) $(CHECK_DIR)/growth_settings.mk
+	@if python3 scripts/placement_growth.py $(GROWTH_ARGS) --def $(CHECK_DIR)/cut_components.def \
+	    --settings $(CHECK_DIR)/growth_settings.mk > $(CHECK_DIR)/growth_bad.log 2>&1; then \
+	  cat $(CHECK_DIR)/growth_bad.log; echo "placement-growth-bad: the measurement passed a cut design"; exit 1; \
+	elif grep '^placement growth: .*COMPONENTS declares' $(CHECK_DIR)/growth_bad.log && cmp -s $(FLOORPLAN_SETTINGS) $(CHECK_DIR)/growth_settings.mk; then \
+	  echo "placement-growth-bad: the measurement failed on the cut design, as it must"; \
+	else \
+	  cat $(CHECK_DIR)/growth_bad.log; echo "placement-growth-bad: the measurement failed for another reason"; exit 1; \
+	fi
 
 # Floorplan and scan targets of the placed design
 CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CONFIG=flow/config.mk CHECK_PENDING=signoff/pending \

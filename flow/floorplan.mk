@@ -13,9 +13,12 @@ FP_EAST_CELL_AREA = 114
 FP_SYNTH_CELL_AREA = 15957
 
 # Targets
+# The growth from synthesis to placement is measured on the placed design and
+# written here by make placement-growth: scan flops, placement repair and the
+# taps, which the region densities count too.
 FP_UTILIZATION = 0.63
 FP_REGION_DENSITY = 0.55
-FP_PLACEMENT_GROWTH = 1.2
+FP_PLACEMENT_GROWTH = 1.204
 FP_ASPECT = 1.5
 
 # Macros, site and margins
