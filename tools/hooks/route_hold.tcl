@@ -30,9 +30,15 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_stage_timing 5_2_drt
 set before [hold_buffer_count]
 
+# Hold buffers keep the setup margin of the earlier repairs, as on global
+# routes (flow/grt_repair.tcl)
+set hold_args [list {*}$::env(HOLD_REPAIR_ARGS)]
+if {[env_var_exists_and_non_empty SETUP_SLACK_MARGIN]} {
+  lappend hold_args -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
 repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -hold_args [list {*}$::env(HOLD_REPAIR_ARGS)] \
+  -hold_args $hold_args \
   -route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt]
 
 # Misses that the repair leaves, mended ahead of a load pin of the early
