@@ -65,9 +65,12 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # The stock repair after the tree is skipped, because the port budgets must
 # be read again against the built tree first (cts_repair.tcl).
-export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_enable -repair_clock_nets $(PNR_CTS_ARGS)
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -tree_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_enable \
+  -repair_clock_nets $(PNR_CTS_ARGS)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Registers of one clock gate spread over at most this width plus height (um)
+export CLOCK_GATE_SPAN = 40
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 25
