@@ -9,7 +9,13 @@ and SRAM clock lead) before their first build added G1 to G7. The hold
 repair of release 1.1 (Timing, Hold repair) went to one more reviewer with
 the requirements and the changed plan before its first whole sign-off run,
 and the findings H1 to H10 came back while that run was under way; H2 was
-fixed before the run reached the ECO database. The fixes are
+fixed before the run reached the ECO database. The clock tree of release
+1.2 (Timing, Clock trees) was reviewed the same way on a full build of the
+change before its first whole sign-off run, which gave C1 to C4. That review
+found setup, hold, the SRAM inputs' 50 ps hold check, the clock gates'
+enable checks, scan hops between leaves and between copies of one gate, the
+port budgets and the electrical limits sound at every corner, and the
+copies of each gate equal to it in function and test enable. The fixes are
 in the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). The last column names the testbench run (``+test=``)
 or flow run that covers the finding; the runs are listed in
@@ -391,3 +397,42 @@ target, and minor otherwise.
      - The record says so, and the routed stage and its margin take the
        tail.
      - ``make hold-diagnosis``.
+   * - C1
+     - Sign-off reads hold at FF up to 4.9 ps worse than the flow's
+       extraction on the new tree (``in_slot_q[2][8]`` scan input, 9.95 ps
+       in the flow and 5.01 ps at sign-off), so an end padded to the 5 ps
+       margin can come within 0.1 ps of failing. The ECO pads to the same
+       margin on the same extraction.
+     - minor
+     - Not changed, as H1. A 7 ps margin would pad up to 262 more ends.
+       The margin's comment in the flow settings gives the 4.9 ps.
+     - Sign-off slack run of the tree (+1.8 ps at FF,
+       ``runs/clock_tree.rst``).
+   * - C2
+     - The mending step takes a load pin whose setup slack covers the
+       buffer and the miss, not the 25 ps setup margin that repair keeps,
+       so a mended path could end near 10 ps.
+     - minor
+     - The pin's setup slack must now cover the setup margin as well. The
+       one pin mended in the reviewed build kept 172.7 ps.
+     - Route-hold and global-route logs.
+   * - C3
+     - The 60 ps slew aim holds at register clock pins only. A clock gate's
+       clock pin reaches 60.8 ps at TT and 71.4 ps at SS.
+     - minor
+     - None needed. Register clock pins reach 41.0 ps at TT, which the
+       sign-off clock check judges, and the gates' pins stay far inside
+       the library's 320 ps limit, which the electrical check judges.
+     - Sign-off ``clocks`` and ``electrical`` checks.
+   * - C4
+     - The plan still said that both map tables go back down the tree and
+       that the registers sit 7 levels below the port. On the new tree only
+       one map table went back, gated registers sit 7 to 9 levels down, and
+       the SRAM leads overshoot the 75 ps goal by up to 25 ps.
+     - minor
+     - The Clock trees section gives the figures of the final tree, on
+       which the gates were also split by place (40 um) before the tree was
+       built: no macro goes back down the tree, registers sit 7 or 8 levels
+       below the port, and the leads are 55 to 96 ps at SS.
+     - ``6_final_clocks.rpt``, the tree stage's log and ``make
+       clock-table``.

@@ -430,14 +430,18 @@ macros hang on the clock tree of the registers of their channel.
 Clock trees
 ~~~~~~~~~~~
 
-Each clock gets a tree of LVT buffers (``BUFx4`` to ``BUFx12`` under a
-``BUFx16f`` root), built with clock wires priced on M5 and at most 30 ps of
-skew asked of the tree builder. The leaves aim at a 60 ps slew at the
-registers. Clock gates are copied out to their clusters of registers while
-the tree is built, so that each copy drives the registers next to it and no
-gated branch spans the die. Each copy has the gate's enable and test enable.
+Each clock gets a tree of LVT buffers (``BUFx4`` to ``BUFx16f``, with
+``BUFx16f`` at the root and on the upper levels), built with clock wires
+priced on M5 and at most 30 ps of skew asked of the tree builder. The leaves
+aim at a 60 ps slew at the registers. Before the tree is built, every clock
+gate whose registers spread over more than ``CLOCK_GATE_SPAN`` (40 um, width
+plus height) is split by place: the registers are grouped on a 20 um grid,
+the gate keeps the largest group, and each other group gets a copy of the
+gate beside it. The tree builder may copy gates further out to its own
+clusters. Every copy has the gate's enable and test enable, so the function
+and the scan behaviour are those of the wrapper's gate.
 
-We copy the gates because whole gates set the tree's shape. In release 1.1
+We split the gates because whole gates set the tree's shape. In release 1.1
 145 of the 853 gates had registers spread over more than 100 um, up to
 321 um, with up to three buffer levels behind the gate. These branches were
 the latest in the tree, and every other branch was padded to match them, so
@@ -445,10 +449,11 @@ the register clock mean at SS was 373 ps over 8 to 9 levels and the tree
 held 1,532 ``BUFx4``, 612 of them with a single load. Of the 200 worst setup
 paths at SS, 194 ran between two gated branches whose common point lay two
 or three cells below the port. The 5% derates on the rest of the clock path
-then cost each of them up to 21 ps on top of the skew. With the gates
-copied, the registers sit 7 levels below the port, the register clock mean
-falls by about 30 ps, and the worst register paths share their clock down
-to the fourth or fifth cell (``runs/clock_tree.rst``).
+then cost each of them up to 21 ps on top of the skew. With the gates split,
+no gate lies more than 17 um from the centre of its registers, the registers
+sit 7 or 8 levels below the port, and the register clock mean falls by about
+20 ps (``runs/clock_tree.rst``). The cost is in the gates themselves: the
+tree carries about 3,100 of them for the 853 of the netlist.
 
 From the tree on, every stage estimates its wires from the extraction rules,
 the same rules that extract the routed design (Hold repair, below). The
@@ -475,8 +480,8 @@ the register mean at SS. It stands beside the tree buffer that it taps, so
 the upper net gains one pin near its own route. Setup is then repaired with
 every macro at its new tap, and a macro whose inputs keep less than
 ``SRAM_CLOCK_SETUP_RESERVE`` (30 ps) of setup slack goes back down the tree.
-Only the two map tables, whose address comes from the ports through S1, go
-back. The 75 ps goal allows for the register that launches into a macro
+Only the map tables, whose address comes from the ports through S1, come
+near the reserve, and on the tree of release 1.2 none goes back. The 75 ps goal allows for the register that launches into a macro
 lying up to 12 ps below the mean. The estimates after the tree come from the
 extraction rules, so the goal now holds on the routed wires as well. On the
 routed design of release 1.1 the leads are 44 to 91 ps at SS and 14 to 58 ps
@@ -484,6 +489,9 @@ at FF, the worst macro input keeps 8.3 ps of hold at FF on the flow's
 extraction, and 6 hold buffers are left on macro inputs
 (``runs/hold_padding.rst``). Release 1.0, whose tree stage priced the macro
 clock wires on M5, had leads of 56 to 121 ps at SS and 1,367 such buffers.
+On the routed design of release 1.2 the leads are 55 to 96 ps at SS and 15
+to 57 ps at FF. The goal is met at the tree stage, and the later stages move
+the taps' arrivals against the register mean by up to 21 ps.
 
 After the tree the constraints are read again with the tree built, so that
 the port budgets count from the mean arrival, and setup is repaired. Setup
