@@ -48,7 +48,7 @@ if {$east_pair} {
 # A rail stack has one cut on each via layer. With three columns its pads on
 # M3, M5 and M7 were about 0.26 um wide and closed six to eight tracks of the
 # north-south nets in the channels and the west region, which global route
-# could not clear. A rail stack carries some 10 uA. The rail stacks' M4 and
+# could not clear. A rail stack carries about 12 uA. The rail stacks' M4 and
 # M6 pads are put on routing tracks, because a pad between two tracks closes
 # both for the street's east-west nets. The macro stacks keep three columns,
 # which hold their M7 pads under the deck's 640 nm limit on horizontal width,

@@ -284,6 +284,15 @@ edge.
      - sign-off setup +5.4, ECO +4.1 (SS); hold +2.2, ECO +2.3 (FF); overflow 15 tracks; DRC 0
      - 15,313
      - ``release_1_1.rst``
+   * - rail stacks with one cut and narrow M6 pads, channel ends blocked, commit e0ecea7 at 4 threads
+     - 2
+     - 98,549
+     - GDS
+     - +8.2
+     - 0.0
+     - hold +5.1 (FF); overflow 0 tracks after the first and the last route; DRC 0
+     - 15,313
+     - ``global_route.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -339,3 +348,7 @@ Records
    * - ``clock_power.rst``
      - The clock share of power in releases 1.0 and 1.1, and the tree
        buffers behind the 1.0 mW rise.
+   * - ``global_route.rst``
+     - The via stacks that took the global router's capacity, the grid and
+       floorplan changes that leave no overflow, the measured growth from
+       synthesis to placement, and why the regions stay over 55%.
