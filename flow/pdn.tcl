@@ -46,7 +46,7 @@ if {$east_pair} {
 
 # Via stacks
 # A rail stack has one cut on each via layer. With three columns its pads on
-# M3, M5 and M7 were about 0.26 um wide and closed six to eight tracks of the
+# M3, M5 and M7 were about 0.26 um wide and closed six to nine tracks of the
 # north-south nets in the channels and the west region, which global route
 # could not clear. A rail stack carries about 12 uA. The rail stacks' M4 and
 # M6 pads are put on routing tracks, because a pad between two tracks closes

@@ -73,7 +73,7 @@ Two things of the via stacks cost the capacity:
   layer over the buffers, and the M6 edges at the buffers' pin edges
   (x 113.4 and 66.1) and in the street were these.
 - Every rail stack had three cut columns on every via layer, so its pads on
-  M3, M5 and M7 were about 0.26 um wide and closed six to eight tracks of
+  M3, M5 and M7 were about 0.26 um wide and closed six to nine tracks of
   the north-south nets in the channels and the west region, which carry
   most of the overflow of the first pass.
 
