@@ -293,6 +293,24 @@ edge.
      - hold +5.1 (FF); overflow 0 tracks after the first and the last route; DRC 0
      - 15,313
      - ``global_route.rst``
+   * - gates copied by the tree builder, 60 ps slew aim, 25 ps setup margin kept by hold repair, commit 25e5ced (run 6)
+     - 2
+     - 98,549
+     - GDS, sign-off slack
+     - +28.6
+     - 0.0
+     - hold +5.1 (FF); sign-off setup +35.2 (SS), hold +1.8 (FF); overflow 43 / 18 tracks; DRC 0
+     - 15,313
+     - ``clock_tree.rst``
+   * - the same on the final floorplan and grid, gates split by place at 40 um, commit b4f6c48 (run 9)
+     - 2
+     - 98,549
+     - GDS
+     - +30.9
+     - 0.0
+     - hold +5.1 (FF); overflow 0 / 0 tracks; DRC 0
+     - 15,313
+     - ``clock_tree.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -352,3 +370,7 @@ Records
      - The via stacks that took the global router's capacity, the grid and
        floorplan changes that leave no overflow, the measured growth from
        synthesis to placement, and why the regions stay over 55%.
+   * - ``clock_tree.rst``
+     - The 1.1 clock tree tabled at SS, why its register paths lost their
+       setup margin to the clock, the gates split by place and the setup
+       margin that the hold steps keep, and the figures before and after.

@@ -109,28 +109,37 @@ the tree and the shallow common points.
 The change
 ----------
 
-Three changes were made together, all at the tree stage and the repairs
-after it:
+Four changes were made, all at the tree stage and the repairs after it:
 
-#. Clock gates are copied out to their clusters of registers while the tree
-   is built (the tree builder's own option, ``tools/tools.mk``). Each copy
-   drives the registers beside it, so no gated branch spans the die and no
-   branch needs padding to wait for one.
+#. Clock gates whose registers spread over more than 40 um (width plus
+   height) are split by place before the tree is built (``flow/cts.tcl``,
+   ``CLOCK_GATE_SPAN``). The registers are grouped on a 20 um grid, the gate
+   keeps the largest group, and every other group gets a copy of the gate
+   beside it, on the same enable and test enable. The tree builder may copy
+   gates further out to its own clusters (its own option, in
+   ``tools/tools.mk``). No gated branch spans the die, and no branch needs
+   padding to wait for one.
 #. The leaves aim at a 60 ps slew at the registers, in place of the 37.5 ps
-   that the libraries give. That takes a level out of the tree.
+   that the libraries give, which takes a level out of the tree, and
+   ``BUFx16f`` may serve on every level, which the upper levels take.
 #. Setup is repaired to ``SETUP_SLACK_MARGIN`` (25 ps) after the tree and on
-   global routes, and hold repair on global routes keeps that margin. The
-   last part is needed because of the port inputs. Their budgets count from
-   a reference register's clock, which gets no pessimism credit against the
-   capturing register, and their hold checks want two buffers on the same
-   paths. Without it, hold repair took a port path from 30.1 ps to 5.7 ps
-   of setup slack on global routes (run 4 below).
+   global routes.
+#. Hold repair on global routes and on the routed wires, and the mending
+   rounds, keep that setup margin. This is needed because of the port
+   inputs. Their budgets count from a reference register's clock, which gets
+   no pessimism credit against the capturing register, and their hold
+   checks want two buffers on the same paths. Without it, hold repair took a
+   port path from 30.1 ps to 5.7 ps of setup slack on global routes (run 4
+   below), and the routed stage took the final flow from 29.3 to 9.0 ps
+   (run 8).
 
 The runs below were made with ``make THREADS=8 final`` in folders of their
-own, from the placement of release 1.1's flow. Setup and hold are the flow's
-final stage, on the flow's extraction; the register mean is midway between
-early and late, from the final clock report. Overflow is at the first and the
-last route of the global-route stage.
+own. Setup and hold are the flow's final stage, on the flow's extraction;
+the register mean is midway between early and late, from the final clock
+report. Overflow is at the first and the last route of the global-route
+stage. Runs 1 to 6 start from release 1.1's floorplan, runs 8 and 9 from the
+floorplan and grid of ``runs/global_route.rst``, on which the tree builder
+gave a register mean 75 ps later with the same options (run 8).
 
 .. list-table:: Tree runs (flow figures, ps)
    :header-rows: 1
@@ -152,7 +161,7 @@ last route of the global-route stage.
      - 343.7
      - 30 / 15
    * - 2
-     - gates copied, 60 ps slew
+     - copied by the tree builder, 60 ps slew
      - 20
      - +16.0
      - +5.1
@@ -160,7 +169,7 @@ last route of the global-route stage.
      - 347.9
      - 15 / 4
    * - 4
-     - gates copied, 60 ps slew
+     - as 2
      - 25
      - +4.0
      - +5.1
@@ -168,7 +177,7 @@ last route of the global-route stage.
      - 313.6
      - 43 / 18
    * - 5
-     - as 4, ``BUFx16f`` in the tree
+     - as 2, ``BUFx16f`` in the list
      - 25
      - +4.8
      - +5.0
@@ -176,22 +185,87 @@ last route of the global-route stage.
      - 357.1
      - 54 / 16
    * - 6
-     - as 4
-     - 25, kept by hold repair
+     - as 2
+     - 25, kept by hold repair on global routes
      - +28.6
      - +5.1
      - 1,393
      - 314.1
      - 43 / 18
+   * - 8
+     - as 6, new floorplan and grid
+     - as 6
+     - +8.9
+     - +5.1
+     - 1,788
+     - 389.1
+     - 0 / 0
+   * - 9
+     - split by place at 40 um, ``BUFx16f`` on the upper levels
+     - 25, kept by every hold step
+     - +30.9
+     - +5.1
+     - 1,259
+     - 322.7
+     - 0 / 0
 
 Run 2 reached +13.8 ps at sign-off. Its worst path was the port input
 ``fft_prb[0]`` into ``u_input_stage.prb_offset_q[8]`` with two hold buffers
 (55 ps) on it, which is why run 6 has hold repair keep the setup margin.
-``BUFx16f`` in the tree's buffer list (run 5) made the tree stage look
-better on placement estimates and worse on global routes, so it was dropped.
-The register mean moves by 30 ps between runs 2 and 4, which differ only in
-the repair margin, because setup repair also adjusts the tree a little where
-a path misses by a few percent.
+``BUFx16f`` in the tree's buffer list alone (run 5) made the tree stage look
+better on placement estimates and worse on global routes. The register mean
+moves by 30 ps between runs 2 and 4, which differ only in the repair margin,
+because setup repair also adjusts the tree a little where a path misses by a
+few percent.
+
+On the final floorplan (run 8) the same options gave a tree whose second
+level was a ``BUFx8`` with two loads and whose latest branches were again
+whole gates: ``u_street_gate`` of antenna 0, with 147 registers over 363 um
+and three levels behind it, and ``u_active_gate`` of the contexts, with 970
+registers and three levels, had not been copied by the tree builder. We
+tried the tree stage alone on that placement, on placement estimates. The
+register mean is late at SS, and the last column counts the 189 register
+pairs among the 1.1 worst 200 that lose more than 30 ps on the tree:
+
+.. list-table:: Tree stage alone on the final placement
+   :header-rows: 1
+
+   * - Options
+     - Latency (ps)
+     - Register mean
+     - Levels
+     - Buffers
+     - Pairs over 30 ps
+   * - as run 8
+     - 429 to 453
+     - 416.7
+     - 8.24
+     - 2,088
+     - 44
+   * - ``BUFx16f`` in the list and as tree buffer
+     - 377 to 406
+     - 375.3
+     - 8.14
+     - 910
+     - 70
+   * - the same, gates split at 60 um
+     - 335 to 358
+     - 336.8
+     - 8.00
+     - 1,106
+     - 53
+   * - the same, gates split at 40 um (run 9)
+     - 347 to 375
+     - 343.2
+     - 7.01
+     - 1,003
+     - 18
+   * - as run 9 without the tree builder's copies
+     - 347 to 381
+     - 350.8
+     - 7.20
+     - 1,400
+     - 73
 
 Run 6 at sign-off
 -----------------
