@@ -279,12 +279,25 @@ it can reach (``GPL-1004 Minimum Feasible Density 0.5800``), and the
 blockages in the channel mouths and ends hold their rows lower, so the
 others sit near 0.59. Meeting 55% would take about 5% less cell area.
 
-Not checked
------------
+Drop and what was not checked
+-----------------------------
 
-The layouts were not built at the pinned 8 threads, and CI was not run.
-The router's drop estimate of the final report rose from 10.6 to 20.6 mV on
-VDD and from 10.2 to 18.2 mV on VSS when the rail stacks went to one cut
-(11.6 and 14.2 mV on release 1.1). The sign-off drop of the new grid is in
-the table below if its run finished. The sign-off DRC of the new stacks was
-not run.
+One cut a rail stack costs drop. The router's estimate in the final report
+rose from 10.6 to 20.6 mV on VDD and from 10.2 to 18.2 mV on VSS (11.6 and
+14.2 mV on release 1.1). Sign-off's static drop, ``signoff run
+signoff/rebec_prs.toml --only ir`` on a copy of the routed DEF and GDS of
+commit e0ecea7, passed in 2,320 s:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2320 s
+   drop/VDD: 1.1623 % (at most 2), 8.14 mV at hold23414 (2.565, 162.27)
+   drop/VSS: 1.0943 % (at most 2), 7.66 mV at clkbuf_sram_6 (164.754, 25.92)
+
+Release 1.1 read 0.75% and 0.73%, so the grid keeps 0.8 points of the 2%
+limit against 1.25 before.
+
+The layouts were not built at the pinned 8 threads, CI was not run, and
+neither the sign-off DRC nor any other sign-off check ran on the new stacks.
+The router's own check found no marker, and the stacks' V5 now has the
+enclosure of the kit's VIA56, which every routed signal via already uses.
