@@ -705,19 +705,30 @@ leave their M4 pins with no access from the router. A strip of 17.44 um on
 the east edge holds the output registers. All macros have a halo of 2.16 um.
 Where a channel crosses the street, a soft placement blockage of 35% keeps
 cell density down, because the channel's nets meet the street's east-west
-traffic there.
+traffic there. A soft blockage of 40% also covers the last 8 um of each
+channel at the die's north and south edges, where the buffers' address,
+clock and control pins sit, so that the logic beside them does not crowd the
+M6 tracks along the die's edge, the only horizontal layer over the macros.
 
-Each region is sized from its own synthesized cell area to at most 55% of
-its rows at placement, with 1.2 times the synthesized area for scan flops and
-repair. Inside the outline that 63% sets, the rule asks for 39.7 um more
-width than there is, so all regions are narrowed alike: the west region is
-74.03 um wide. The 55% is our own proxy for routability, not a requirement.
-On the closed design the placed densities are 0.576 (west), 0.569 (street)
-and 0.577 (east strip), with the channels at 0.514 to 0.519, because scan,
-the tree and repair grew the cells by more than the 1.2 allowed for. The
-bound would be revised from the routed congestion once global route has no
-overflow; it still has 11 tracks over (``runs/closure.rst``), so the bound
-stands and the miss is listed as open.
+Each region is sized from its own synthesized cell area to 55% of its rows,
+with 1.204 times that area for scan flops, placement repair and taps, as
+``make placement-growth`` measures it on the placed design (scan 14.1%,
+repair 4.6% net, taps 1.8%). Inside the outline that 63% sets, the rows of
+all regions hold 34,265 um2 and the placed cells fill them to 55.4% on
+average, so all regions are narrowed alike and the west region is 74.03 um
+wide. The placer spreads the cells evenly, and the soft blockages in the
+channel mouths and at the channel ends hold those rows lower, so the west
+region, the street and the east strip sit near 59% at placement and the
+channels near 50%. No split of this outline puts every region at 55%; that
+would take about 5% less cell area.
+
+Each region must therefore stay at or below 60% of its rows at placement.
+The bound is our own proxy for routability, not a requirement, and it is
+set from the routed design. At 59% global route has no edge over its
+derated capacity after its first and its last route, its first pass clears
+in four of the router's five extra rounds, and the router finishes without
+a violation (``runs/global_route.rst``). Release 1.1 was held to 55%, which
+its regions missed by 2 to 3 points while global route still overflowed.
 
 Pins follow the interfaces: ``fft_*``, ``core_clk`` and ``core_rst_n`` on the
 west edge around the street, ``pt_*`` on the east edge above the street and
@@ -761,13 +772,16 @@ net. These things set the grid:
   1 um long, so an M8 strap cannot run between two rails. Over the macros
   the M8 straps of the first grid blocked the other net's stacks on the M4
   stripes, so they are gone.
-- A stack has three cut columns at a 114 nm pitch from V6 up, which keeps
-  the M7 pad under the deck's 640 nm limit on horizontal width. V5 has one
-  cut, since the M5 to M6 via rule spaces its cuts 308 nm apart. The pads
-  on M5 and M7 count as wide metal, so each stack takes about 0.42 um of
-  M5 and 0.44 um of M7, and with two stacks every 4.5 um the grid takes
-  about 20% of the M5 and M7 tracks and 14% of M3 (the first grid took
-  about 15%). M2 and the horizontal layers lose little.
+- A rail stack has one cut on each via layer, its M4 and M6 pads sit on
+  routing tracks, and its V5 is enclosed as in the kit's own M5 to M6 via,
+  so it closes one track on M4 and on M6 and a few on M3, M5 and M7. The
+  first stacks had three cut columns from V6 up and pdngen's enclosure on
+  V5, whose wide pads closed two to four M6 tracks and six to nine on M3,
+  M5 and M7 each, and left global route 30 tracks over its capacity
+  (``runs/global_route.rst``). A rail stack carries about 12 uA, so one cut
+  is enough. The macro stacks keep three cut columns at a 114 nm pitch from
+  V6 up, which keeps the M7 pad under the deck's 640 nm limit on horizontal
+  width.
 - The top level feeds the straps from above. A 1.2 um M9 strap has about
   0.33 ohm/um and carries about 3.8 mA, so with a feed on every strap at
   most 50 um apart the straps add about 0.3% to the block's own drop. The
@@ -778,7 +792,11 @@ this pitch (0.6 um straps) rebuilt on it, at SS with its default activity
 and the macro powers above, gave 2.00% (VDD) and 1.84% (VSS), against 4.3%
 and 7.3% for the first grid on the same design. That is an estimate, since
 the SRAM views are typical only and its standard-cell power is higher than
-the workload's. Sign-off measures the drop on the routed design.
+the workload's. Sign-off measures the drop on the routed design. With the
+one-cut rail stacks it read 1.16% (VDD) and 1.09% (VSS) on a routed design
+of the final grid, against 0.75% and 0.73% with three columns
+(``runs/global_route.rst``), which is the price of the tracks that they
+give back.
 
 Kit update
 ----------
