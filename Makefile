@@ -137,9 +137,12 @@ placement-growth-bad: $(ORFS_RESULTS)/3_place.def
 	fi
 
 # Floorplan and scan targets of the placed design
+# The regions are sized at FP_REGION_DENSITY and checked at this bound, set
+# from the routed design (doc/plan.rst, Floorplan).
+FP_DENSITY_BOUND := 0.60
 CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_CONFIG=flow/config.mk CHECK_PENDING=signoff/pending \
 	FP_SYNTH_CELL_AREA=$(FP_SYNTH_CELL_AREA) FP_UTILIZATION=$(FP_UTILIZATION) \
-	FP_REGION_DENSITY=$(FP_REGION_DENSITY) FP_HALO=$(FP_HALO) FP_WEST_WIDTH=$(FP_WEST_WIDTH) FP_ASPECT=$(FP_ASPECT) FP_PAIR_PITCH=$(FP_PAIR_PITCH)
+	FP_DENSITY_BOUND=$(FP_DENSITY_BOUND) FP_HALO=$(FP_HALO) FP_WEST_WIDTH=$(FP_WEST_WIDTH) FP_ASPECT=$(FP_ASPECT) FP_PAIR_PITCH=$(FP_PAIR_PITCH)
 
 check-floorplan: $(ORFS_RESULTS)/3_place.def
 	$(CHECK_ENV) CHECK_DEF=$< openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
@@ -163,6 +166,11 @@ check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	fi
 	@grep '^FAIL rail feed' $(CHECK_DIR)/rail_gap.log || { echo "check-floorplan-bad: the 1 um rail feed limit failed for another reason"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on a rail feed limit of 1 um, as it must"
+	@if $(CHECK_ENV) CHECK_DEF=$< FP_DENSITY_BOUND=0.55 openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/density_bound.log; then \
+	  echo "check-floorplan-bad: the check passed the regions at a bound of 0.55"; exit 1; \
+	fi
+	@grep '^FAIL density' $(CHECK_DIR)/density_bound.log || { echo "check-floorplan-bad: the 0.55 bound failed for another reason"; exit 1; }
+	@echo "check-floorplan-bad: the check failed the regions at a bound of 0.55, as it must"
 
 # Pins of the newest layout against the pin order
 PIN_ORDER := flow/pin_order.csv
