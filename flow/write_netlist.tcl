@@ -42,6 +42,90 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Copies of clock gates
+# The tree stage copies clock gates out to their registers, and a register
+# behind a copy has no partner in the reference for the check. A copy is
+# named after its gate (gatecopy_N_ by the flow, clone_N_ by the tree
+# builder) and must share the gate's clock and test enable, traced back
+# through buffers. Its enable may come from logic that repair rebuilt apart
+# from the gate's, which the sign-off check of the whole netlist proves. In
+# the copy for this check the copy's registers go back onto the gate and the
+# copy is taken out.
+proc net_root {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      break
+    }
+    if {[string match INV* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    return ""
+  }
+  return "[$net getName] $inverted"
+}
+
+proc gate_key {name} {
+  while {[regexp {^(?:clone|gatecopy)_[0-9]+_(.*)$} $name -> rest]} {
+    set name $rest
+  }
+  return [string map {. _ [ _ ] _ $ _ \\ {}} $name]
+}
+
+set gates [dict create]
+set copies {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^(clone|gatecopy)_[0-9]+_} [$inst getName]]} {
+    lappend copies $inst
+  } else {
+    dict set gates [gate_key [$inst getName]] $inst
+  }
+}
+set folded 0
+set rebuilt 0
+foreach copy $copies {
+  set key [gate_key [$copy getName]]
+  if {![dict exists $gates $key]} {
+    utl::error FLW 924 "clock gate copy [$copy getName] has no gate of its name"
+  }
+  set gate [dict get $gates $key]
+  foreach pin {CLK SE} {
+    if {[net_root [$copy findITerm $pin]] ne [net_root [$gate findITerm $pin]]} {
+      utl::error FLW 925 "clock gate copy [$copy getName] differs from [$gate getName] at $pin"
+    }
+  }
+  if {[net_root [$copy findITerm ENA]] ne [net_root [$gate findITerm ENA]]} {
+    incr rebuilt
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set copy_net [[$copy findITerm GCLK] getNet]
+  if {$copy_net ne "NULL"} {
+    foreach iterm [$copy_net getITerms] {
+      if {[$iterm getInst] ne $copy} {
+        $iterm disconnect
+        $iterm connect $gate_net
+      }
+    }
+  }
+  odb::dbInst_destroy $copy
+  if {$copy_net ne "NULL"} {
+    odb::dbNet_destroy $copy_net
+  }
+  incr folded
+}
+
 # Taps, fillers and decaps carry no logic and have no timing views.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -59,4 +143,4 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $::env(NETLIST_COPY)
 
-utl::info FLW 923 "netlist copy: $removed scan output bits removed, $joined open scan inputs joined to $::env(NETLIST_SCAN_SOURCE)"
+utl::info FLW 923 "netlist copy: $removed scan output bits removed, $joined open scan inputs joined to $::env(NETLIST_SCAN_SOURCE), $folded copies of clock gates folded into their gates ($rebuilt with their enables rebuilt apart)"
