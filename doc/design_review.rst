@@ -15,7 +15,10 @@ change before its first whole sign-off run, which gave C1 to C4. That review
 found setup, hold, the SRAM inputs' 50 ps hold check, the clock gates'
 enable checks, scan hops between leaves and between copies of one gate, the
 port budgets and the electrical limits sound at every corner, and the
-copies of each gate equal to it in function and test enable. The fixes are
+copies of each gate equal to it in function and test enable. The split of
+the gates by place, the power grid's via stacks and the floorplan's channel
+ends came after that review and were reviewed the same way while their
+first whole sign-off run was under way, which gave T1 to T8. The fixes are
 in the specification (``doc/plan.rst`` and
 ``doc/interface.rst``). The last column names the testbench run (``+test=``)
 or flow run that covers the finding; the runs are listed in
@@ -436,3 +439,72 @@ target, and minor otherwise.
        below the port, and the leads are 55 to 96 ps at SS.
      - ``6_final_clocks.rpt``, the tree stage's log and ``make
        clock-table``.
+   * - T1
+     - No equivalence check had run on a design with split gates. In 23
+       copies the enable comes from logic that repair rebuilt apart from
+       the gate's, and the project's own check found no relation between
+       the registers behind copies and the reference.
+     - serious
+     - The netlist copy for the project's check folds every copy back into
+       its gate after checking that both share the clock and the test
+       enable, and the check proves it equal to the RTL. The whole netlist,
+       copies and rebuilt enables included, is proved equal to the
+       synthesized one by sign-off.
+     - ``make equivalence`` (2,252 copies folded, 23 with rebuilt enables)
+       and the sign-off ``equiv`` check of the whole run.
+   * - T2
+     - The measured growth stops at placement, but the split adds cells at
+       the tree stage: 713 um2 of gate copies, and the rows fill to about
+       0.588 at the end against 0.551 at placement.
+     - minor
+     - None needed for the bound, which the plan sets at placement. The
+       tree's growth is stated in the clock tree record.
+     - ``make check-floorplan``.
+   * - T3
+     - About 108 register clock pins are over the 60 ps slew aim at SS (the
+       worst 61.5 ps, behind a copied gate with 16 loads), and 12 of the 19
+       SRAM clock pins are over 60 ps (worst 111.7 ps).
+     - minor
+     - None needed. The aim is the tree builder's, not a limit, and sign-off
+       judges the clock slew at the registers and the library limits.
+     - Sign-off ``clocks`` and ``electrical`` checks.
+   * - T4
+     - Clock power rose with the copies, and the drop of the new grid was
+       measured on a layout without them.
+     - minor
+     - Both are measured on the layout of the whole run (clock share of
+       power and the ``ir`` check).
+     - ``make clock-power`` and sign-off ``ir`` of the whole run.
+   * - T5
+     - The narrowed V5 keeps a 46 nm M5 pad, where the kit's own M5 to M6
+       via has 24 nm, so each stack blocks more M5 than it needs, and
+       46 nm is not a width of M5's table.
+     - minor
+     - Not changed in this layout. The router reports no marker and the
+       sign-off deck judges the GDS. The M5 enclosure of VIA56 would free
+       M5 tracks and make the M5 patches unneeded.
+     - Sign-off ``drc`` and ``routing`` checks of the whole run.
+   * - T6
+     - A single-cut rail stack carries up to 63 uA, not the 12 uA average
+       that the grid script's comment gives, and the kit states no current
+       density limits, so electromigration is not checked.
+     - minor
+     - The plan gives the largest current. Electromigration stays
+       unchecked for want of limits in the kit.
+     - Sign-off ``ir`` current file.
+   * - T7
+     - Copies lose the hierarchy path in their names (``gatecopy_N_`` and
+       ``clone_N_`` with the dots replaced), so per-unit reports count them
+       at the top.
+     - minor
+     - Not changed. The netlist copy for the equivalence check maps a copy
+       back to its gate by name, and the tree table counts copies under
+       the top.
+     - ``make equivalence``.
+   * - T8
+     - 149 of the 873 copies drive one or two registers, each costing a
+       gate's area and clock power and a load on the enable.
+     - minor
+     - Not changed. A smallest patch size would fold them into the nearest
+       patch.
+     - ``flow/cts.tcl`` log line FLW-0950.

@@ -778,8 +778,10 @@ net. These things set the grid:
   first stacks had three cut columns from V6 up and pdngen's enclosure on
   V5, whose wide pads closed two to four M6 tracks and six to nine on M3,
   M5 and M7 each, and left global route 30 tracks over its capacity
-  (``runs/global_route.rst``). A rail stack carries about 12 uA, so one cut
-  is enough. The macro stacks keep three cut columns at a 114 nm pitch from
+  (``runs/global_route.rst``). A rail stack carries about 12 uA on average
+  and up to 63 uA on the workload, twice what a cut of the three-column
+  stacks carried. The kit gives no current density limits, so
+  electromigration is not checked. The macro stacks keep three cut columns at a 114 nm pitch from
   V6 up, which keeps the M7 pad under the deck's 640 nm limit on horizontal
   width.
 - The top level feeds the straps from above. A 1.2 um M9 strap has about
