@@ -245,3 +245,80 @@ foreach net_name {VDD VSS} {
 }
 
 utl::info FLW 965 "$merged supply stacks given one M5 patch"
+
+# M7 pads of the stacks
+# Where the M6 pad of a single-cut stack sits on its track, V6 and V7 stand
+# apart by up to 20 nm, and the V7 cut then reaches past the M7 pad of V6. The
+# deck wants 11 nm of M7 beyond V7 on two opposite sides, so each such
+# stack's M7 becomes one patch over all of its pieces, reaching 11 nm past
+# every V7 cut north and south.
+set enclosure [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
+set patched 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pieces {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        lassign [$wire getViaXY] x y
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getName] ni {M7 V7}} {
+            continue
+          }
+          dict lappend pieces $x [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] {} $swire [$layer getName]]
+        }
+      } elseif {[[$wire getTechLayer] getName] eq "M7" && [$wire getWireShapeType] eq "DRCFILL"} {
+        dict lappend pieces [expr {([$wire xMin] + [$wire xMax]) / 2}] \
+          [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] $wire $swire M7]
+      }
+    }
+  }
+  dict for {x column} $pieces {
+    set groups {}
+    set group {}
+    set group_top ""
+    foreach piece [lsort -integer -index 1 $column] {
+      if {[llength $group] > 0 && [lindex $piece 1] > $group_top} {
+        lappend groups $group
+        set group {}
+      }
+      if {[llength $group] == 0} {
+        set group_top [lindex $piece 3]
+      }
+      lappend group $piece
+      set group_top [expr {max($group_top, [lindex $piece 3])}]
+    }
+    lappend groups $group
+    foreach group $groups {
+      set metal [lsearch -all -inline -index 6 $group M7]
+      set cuts [lsearch -all -inline -index 6 $group V7]
+      if {[llength $metal] == 0 || [llength $cuts] == 0} {
+        continue
+      }
+      set left [tcl::mathfunc::min {*}[lmap piece $metal {lindex $piece 0}]]
+      set right [tcl::mathfunc::max {*}[lmap piece $metal {lindex $piece 2}]]
+      set bottom [tcl::mathfunc::min {*}[lmap piece $metal {lindex $piece 1}]]
+      set top [tcl::mathfunc::max {*}[lmap piece $metal {lindex $piece 3}]]
+      set bottom [expr {min($bottom, [tcl::mathfunc::min {*}[lmap piece $cuts {lindex $piece 1}]] - $enclosure)}]
+      set top [expr {max($top, [tcl::mathfunc::max {*}[lmap piece $cuts {lindex $piece 3}]] + $enclosure)}]
+      if {[list $left $bottom $right $top] in [lmap piece $metal {lrange $piece 0 3}]} {
+        continue
+      }
+      foreach piece $metal {
+        if {[lindex $piece 4] ne ""} {
+          odb::dbSBox_destroy [lindex $piece 4]
+        }
+      }
+      odb::dbSBox_create [lindex $group 0 5] [[ord::get_db_tech] findLayer M7] $left $bottom $right $top DRCFILL
+      incr patched
+    }
+  }
+}
+
+utl::info FLW 966 "$patched supply stacks given one M7 patch reaching past their V7 cuts"
