@@ -320,16 +320,130 @@ The worst setup path at sign-off is now the port input ``fft_prb[0]`` into
 +27.9 ps at SS and +5.1 ps at FF in the flow, with 3,035 banned buffers
 replaced and 13 instances changed beyond them.
 
+Whole run of run 9
+------------------
+
+``make THREADS=8 signoff`` at commit fcd85b3 built the flow of run 9 (same
+figures) and ran the sign-off of the frozen database, which failed on the
+deck alone (``runs/global_route.rst`` and the README give the DRC cause and
+its fix). The tables below come from that run's report and its SS
+parasitics.
+
+.. list-table:: Frozen database, release 1.1 against the whole run (sign-off, ps)
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - fcd85b3
+   * - Setup, func and bist, SS / TT / FF
+     - +5.4 / +126.8 / +183.1
+     - +33.7 / +131.9 / +179.7
+   * - Setup, shift, SS
+     - +354.6
+     - +398.0
+   * - Hold, SS / TT / FF
+     - +11.4 / +8.4 / +2.2
+     - +10.8 / +7.6 / +1.5
+   * - Register clock mean, late at SS
+     - 373.4
+     - 356.5
+   * - Levels to the registers, mean (max)
+     - 8.04 (9)
+     - 7.01 (8)
+   * - Clock gates, copies included
+     - 853
+     - 3,105 (873 split by place, 1,379 copied by the tree builder)
+   * - Worst path
+     - ``q_cos_digits[0]`` to ``q_cos_product[50]``, +5.4
+     - ``pick_q[14]`` to ``total_q[2][1][15]`` in bank 3 of antenna 1, +33.7
+   * - Its logic, wire, launch, capture, pessimism removed
+     - 583.0, 8.2, 373.5, 320.6, 13.8
+     - 558.9, 2.6, 367.2, 303.0, 14.0
+   * - Its skew loss: raw skew and derate
+     - 39.1: 18.2 and 20.9
+     - 50.1: 30.7 and 19.4
+   * - The 1.1 worst 200 pairs on this tree: skew loss mean, pairs over 30 ps
+     - 34.2, 97 of 189
+     - 17.5, 13 of 189
+   * - Own worst 200: register paths over 30 ps with derates, by raw skew
+     - 97, 0
+     - 46, 9 (by at most 2.1)
+   * - Hold buffers
+     - 1,966
+     - 1,259
+   * - Placed cells, cell area
+     - 110,927, 19,334 um2
+     - 112,353, 19,877 um2
+
+The worst path now has more slack and loses more to the clock: its launch
+gate and its capture gate were split into different copies whose branches
+meet at the second cell below the port. The setup margin that the repairs
+keep is what carries it.
+
+Power
+-----
+
+``make clock-power`` on the whole run's power table, against release 1.1:
+
+.. list-table:: Clock share of power on the workload (mW, estimates)
+   :header-rows: 1
+
+   * - Part
+     - 1.0
+     - 1.1
+     - Run 6
+     - fcd85b3
+   * - Tree buffers and inverters
+     - 5.52
+     - 7.00
+     - 4.75
+     - 8.08
+   * - Clock gates
+     - 0.71
+     - 0.69
+     - 1.68
+     - 2.43
+   * - Clock nets
+     - 7.86
+     - 8.13
+     - 10.08
+     - 12.62
+   * - Register clock pins
+     - 14.31
+     - 14.30
+     - 14.46
+     - 14.31
+   * - Clock without SRAM pins
+     - 28.40
+     - 30.13
+     - 30.98
+     - 37.44
+   * - Total
+     - 178.3
+     - 179.3
+     - 180.2
+     - 186.8
+
+The whole rise is in the clock. Copies of gates move the gating from the
+middle of the tree to its leaves, so more of the tree's wire toggles on
+every edge, and each copy is a gate of its own; the ``BUFx16f`` of the
+upper levels cost more than the smaller buffers that they replace. Run 6,
+with copies by the tree builder alone and no ``BUFx16f``, sat at 180.2 mW.
+Power is not judged by a limit, but the aim of 178.3 mW is missed by
+8.5 mW.
+
 What stays open
 ---------------
 
+* Power: 186.8 mW against the 178.3 mW of release 1.0 (above). The tree
+  trades power for the setup margin, and fewer copies or no ``BUFx16f`` on
+  the upper levels would give some of it back.
 * Register paths still lose more than 30 ps to the clock once the derates
-  are counted (52 of the worst 200). Their common point lies 3 to 5 cells
+  are counted (46 of the worst 200). Their common point lies 2 to 5 cells
   below the port, and the derates act on about 250 ps of clock on each
-  side. Only a shorter tree or a deeper common point for the registers that
-  talk to each other would shorten that.
-* Eight SRAM inputs among the worst 200 lose 86 ps of raw skew. That is the
-  SRAM clock lead, which is chosen (Timing, Clock trees), and their paths keep
-  44 ps of slack.
-* Hold at FF on the sign-off parasitics is +1.8 ps, against +5.1 ps in the
-  flow. The difference is that of the two extractions (design review, H1).
+  side.
+* Hold at FF on the sign-off parasitics is +1.5 ps, against +5.1 ps in the
+  flow. The difference is that of the two extractions (design review, H1
+  and C1).
+* The ECO loses 17 ps of setup at SS in the flow (+25.6 to +8.6 ps) and was
+  not signed off on the new tree.
