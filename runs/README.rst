@@ -311,6 +311,24 @@ edge.
      - hold +5.1 (FF); overflow 0 / 0 tracks; DRC 0
      - 15,313
      - ``clock_tree.rst``
+   * - ``make THREADS=8 signoff`` at commit fcd85b3 (run 9's flow), SIGNOFF FAIL on the deck (V7.M7.EN.1 at single-cut stacks), ECO sign-off stopped
+     - 2
+     - 98,549
+     - GDS, whole sign-off
+     - +30.9
+     - 0.0
+     - sign-off setup +33.7 (SS), hold +1.5 (FF); 186.8 mW; overflow 0 / 0 tracks; DRC 6,570 markers in 135 windows
+     - 15,313
+     - ``clock_tree.rst``, ``global_route.rst``
+   * - M7 patches over the single-cut stacks, commit 22cb815
+     - 2
+     - 98,549
+     - GDS, sign-off drc and routing
+     - +27.5
+     - 0.0
+     - hold +5.1 (FF); overflow 0 / 0 tracks; router markers 0; sign-off drc and routing passed
+     - 15,313
+     - ``global_route.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.

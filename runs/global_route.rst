@@ -301,3 +301,28 @@ The layouts were not built at the pinned 8 threads, CI was not run, and
 neither the sign-off DRC nor any other sign-off check ran on the new stacks.
 The router's own check found no marker, and the stacks' V5 now has the
 enclosure of the kit's VIA56, which every routed signal via already uses.
+
+Deck check of the one-cut stacks
+--------------------------------
+
+The whole sign-off run of commit fcd85b3, with the clock tree of
+``runs/clock_tree.rst`` on this grid at 8 threads, failed the deck on one
+rule that stock blocks do not break:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4200 s
+           fail rule/V7.M7.EN.1: 6570 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+
+A rail stack's M6 pad is moved onto its track, so its V6 stands up to 20 nm
+from the V7 and V8 above it, which stay at the stack's centre. pdngen gives
+V7 no M7 enclosure of its own and V6 an M7 pad of 54 nm, so the V7 cut
+reached 3 nm past that pad. At the stack of (212.736, 189.54) the M7 shapes
+ran from 189.490 to 189.559 um and the cut from 189.524 to 189.556 um. The
+router does not check supply vias, so its count stayed at 0. Each such stack
+now gets one M7 patch over its pieces that reaches 11 nm past every V7 cut
+north and south (``flow/pdn_macro_stacks.tcl``, FLW-0966, 20,988 stacks).
+On the layout with the patches (commit 22cb815, 8 threads) global route
+still ends at 0 and 0 tracks, the router at 0 markers, and ``signoff run
+--only drc,routing`` passed on the same 135 windows. The static drop of this
+grid in that run's frozen sign-off was 1.54% on the worse rail.
