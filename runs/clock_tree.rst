@@ -432,6 +432,39 @@ with copies by the tree builder alone and no ``BUFx16f``, sat at 180.2 mW.
 Power is not judged by a limit, but the aim of 178.3 mW is missed by
 8.5 mW.
 
+Two variants of the tree on the final floorplan and grid (commit 22cb815's
+flow with the tree options changed on the command line, ``make THREADS=4
+final``, so their layouts are not those of the pinned 8 threads) were
+priced by ``signoff run --only power``:
+
+.. list-table:: Power variants (flow figures at 4 threads, sign-off power)
+   :header-rows: 1
+
+   * - Tree
+     - Setup at SS
+     - Hold buffers
+     - Register mean at SS
+     - Power
+   * - gates split at 40 um, copies, ``BUFx16f`` (fcd85b3, 8 threads)
+     - +30.9
+     - 1,259
+     - 322.7
+     - 186.8
+   * - no split, copies, ``BUFx16f``
+     - +34.5
+     - 1,440
+     - 317.5
+     - 184.9
+   * - no split, copies, no ``BUFx16f``
+     - +29.6
+     - 1,838
+     - 397.7
+     - 183.4
+
+The split costs about 2 mW and the ``BUFx16f`` levels about 1.5 mW, and
+none of the three comes near 178.3 mW, because the copies of the tree
+builder alone move the gating to the leaves.
+
 What stays open
 ---------------
 
