@@ -461,6 +461,10 @@ priced by ``signoff run --only power``:
      - 397.7
      - 183.4
 
+A third variant, with no copies by the tree builder, no split and no
+``BUFx16f`` (60 ps slew aim kept), was priced at 177.45 mW; its flow figures
+were not tabulated before this record was written.
+
 The split costs about 2 mW and the ``BUFx16f`` levels about 1.5 mW, and
 none of the three comes near 178.3 mW, because the copies of the tree
 builder alone move the gating to the leaves.
