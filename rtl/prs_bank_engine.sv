@@ -1,16 +1,15 @@
 // Read, add and write loop of one buffer macro. REs wait in two group slots,
-// and each word operation takes every waiting RE of one row in the oldest
-// slot, reads the row, adds over two stages and writes the word back four
-// cycles after the read. The next operation is chosen a cycle before it is
-// granted the port, a drain claim is seen five cycles before its port cycle,
-// and a block clear uses cycles in which the bank holds no accumulation.
+// and each word operation takes the oldest waiting RE and every waiting RE
+// of its row in its slot, reads the row, adds over two stages and writes the
+// word back four cycles after the read. The next operation is chosen a cycle
+// before it is granted the port, a drain claim is seen five cycles before its
+// port cycle, and a block clear uses cycles in which the bank holds no
+// accumulation.
 //
-// Queue bound: at four lanes a bank gets its REs in groups of up to four, one
-// group in 16 cycles within a symbol. The drain claims only an idle bank, so
-// one claim at most falls among the groups of a burst. The worst case is a
-// symbol boundary that sends two groups of four rows to one bank in cycles t
-// to t+7, after a claim in cycle t. The older slot is then empty again from
-// cycle t+18, and the next group for the bank comes at t+20 at the earliest.
+// Each position has one entry in each slot. An RE takes any entry of its
+// position that is neither waiting nor issued, and the operations go in
+// order of arrival, so an RE could only be lost where both entries of its
+// position are held, which the plan shows never happens.
 module prs_bank_engine (
   input  logic                clk,
   input  logic                reset,
@@ -77,9 +76,10 @@ module prs_bank_engine (
 
   logic            other;
   logic            tail_empty;
+  logic            other_empty;
   logic            other_free;
+  logic            tail_free;
   logic            fits_tail;
-  logic            queue_full;
   logic            enqueue;
   logic            target;
   logic [1:0][3:0] load;
@@ -89,10 +89,10 @@ module prs_bank_engine (
   logic [1:0][3:0][3:0] same_row;
 
   // Next word operation
-  logic [1:0][1:0] slot_first;
-  logic [7:0]      slot_row [2];
-  logic [1:0][3:0] slot_mask;
-  logic            older_ready;
+  logic [7:0][7:0] older;
+  logic [7:0]      ready;
+  logic [7:0]      oldest;
+  logic [1:0]      next_first;
   logic            next_ready;
   logic            next_slot;
   logic [3:0]      next_mask;
@@ -178,15 +178,18 @@ module prs_bank_engine (
   endfunction
 
   // Slot for an incoming RE
-  // The tail slot takes REs until it is sealed. A sealed tail is sealed
-  // for good until it is empty, so a word operation never misses an RE.
+  // An open tail takes the next RE of its group. Otherwise the RE takes the
+  // entry of its position in the other slot or in the sealed tail, whichever
+  // is free, and a sealed slot stays sealed. A slot other than the tail is
+  // always sealed or empty.
   assign other = ~tail_q;
   assign tail_empty = ~|pend_q[tail_q] & ~|issued_q[tail_q];
-  assign other_free = ~|pend_q[other] & ~|issued_q[other];
+  assign other_empty = ~|pend_q[other] & ~|issued_q[other];
+  assign other_free = ~pend_q[other][in_position] & ~issued_q[other][in_position];
+  assign tail_free = ~pend_q[tail_q][in_position] & ~issued_q[tail_q][in_position];
   assign fits_tail = (~sealed_q[tail_q] | tail_empty) & ~pend_q[tail_q][in_position];
-  assign queue_full = ~fits_tail & ~other_free;
-  assign enqueue = in_valid & ~active_q & ~queue_full;
-  assign target = fits_tail ? tail_q : other;
+  assign enqueue = in_valid & ~active_q & (fits_tail | other_free | tail_free);
+  assign target = (fits_tail | ~other_free) ? tail_q : other;
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
     for (genvar p = 0; p < 4; p++) begin : g_position
@@ -257,32 +260,56 @@ module prs_bank_engine (
     end
   end
 
-  // Next operation of each slot
-  // The row of the first waiting RE, and every waiting RE of that row
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      if (pend_q[s][0]) begin
-        slot_first[s] = 2'd0;
-      end else if (pend_q[s][1]) begin
-        slot_first[s] = 2'd1;
-      end else if (pend_q[s][2]) begin
-        slot_first[s] = 2'd2;
-      end else begin
-        slot_first[s] = 2'd3;
+  // Age order of the entries
+  // Entry 4s+p is position p of slot s. Bit (a, b) of the matrix, a < b, is
+  // set when entry a loaded before entry b. An RE can take a free entry of
+  // either slot, so the slots alone do not keep the order of arrival.
+  for (genvar a = 0; a < 8; a++) begin : g_age_row
+    for (genvar b = a + 1; b < 8; b++) begin : g_age_column
+      logic before_q;
+
+      always_ff @(posedge clk) begin
+        if (load[b / 4][b % 4]) begin
+          before_q <= 1'b1;
+        end else if (load[a / 4][a % 4]) begin
+          before_q <= 1'b0;
+        end
       end
-      slot_row[s] = row_q[s][slot_first[s]];
-      for (int p = 0; p < 4; p++) begin
-        slot_mask[s][p] = pend_q[s][p] & same_row[s][slot_first[s]][p];
+
+      assign older[a][b] = before_q;
+      assign older[b][a] = ~before_q;
+    end
+    assign older[a][a] = 1'b0;
+  end
+
+  // Oldest waiting RE
+  // REs in an open tail wait for the rest of their group.
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      ready[e] = pend_q[e / 4][e % 4] & ((1'(e / 4) != tail_q) | sealed_q[tail_q]);
+    end
+    for (int e = 0; e < 8; e++) begin
+      oldest[e] = ready[e];
+      for (int f = 0; f < 8; f++) begin
+        if (ready[f] && older[f][e]) begin
+          oldest[e] = 1'b0;
+        end
       end
     end
   end
 
-  // Oldest ready slot
-  assign older_ready = |pend_q[other];
-  assign next_ready = older_ready | (|pend_q[tail_q] & sealed_q[tail_q]);
-  assign next_slot = older_ready ? other : tail_q;
-  assign next_mask = slot_mask[next_slot];
-  assign next_row = slot_row[next_slot];
+  // Next operation: the oldest waiting RE and every waiting RE of its row in
+  // its slot
+  assign next_ready = |ready;
+  assign next_slot = |oldest[7:4];
+  assign next_first = {|oldest[3:2] | |oldest[7:6], oldest[1] | oldest[3] | oldest[5] | oldest[7]};
+
+  always_comb begin
+    next_row = row_q[next_slot][next_first];
+    for (int p = 0; p < 4; p++) begin
+      next_mask[p] = pend_q[next_slot][p] & same_row[next_slot][next_first][p];
+    end
+  end
 
   // Candidate operation
   // The candidate register is refilled when it is empty or granted now. It
@@ -508,13 +535,19 @@ module prs_bank_engine (
       end
 
       // Sealing: position 3 ends a group, and so do an RE for another
-      // bank and a second cycle with no RE.
+      // bank, a second cycle with no RE and an RE that the tail cannot take.
       if (enqueue) begin
-        tail_q <= target;
-        sealed_q[target] <= (in_position == 2'd3);
         idle_q <= 1'b0;
-        if (target != tail_q) begin
+        if (target == tail_q) begin
+          if (fits_tail) begin
+            sealed_q[tail_q] <= (in_position == 2'd3);
+          end
+        end else begin
           sealed_q[tail_q] <= 1'b1;
+          if (other_empty) begin
+            tail_q <= other;
+            sealed_q[other] <= (in_position == 2'd3);
+          end
         end
       end else begin
         idle_q <= 1'b1;

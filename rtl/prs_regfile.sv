@@ -375,7 +375,7 @@ module prs_regfile (
                            3'd0, bist_result_fail[macro]};
             end
           end
-        end else begin
+        end else if (reg_index[5:3] == REG_BANK0[5:3]) begin
           for (int bank = 0; bank < 2; bank++) begin
             if (bank_select[bank]) begin
               case (bank_field)

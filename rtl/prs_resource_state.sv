@@ -176,6 +176,8 @@ module prs_resource_state (
   logic [63:0]  waiting;
   logic [63:0]  waiting_first;
   logic [5:0]   waiting_index;
+  logic [63:0]  below_q;
+  logic         lower_waiting;
   logic [2:0]   pipe_valid;
   logic [2:0]   pipe_word;
 
@@ -190,6 +192,10 @@ module prs_resource_state (
       end
     end
   end
+
+  // A lower index that becomes pending while a request waits for the drain
+  // withdraws the request, which then starts again from the lowest index.
+  assign lower_waiting = |(waiting & below_q);
 
   assign read_en = drain_state == DRAIN_READ0 || drain_state == DRAIN_READ1;
   assign read_addr = {drain_req_resource, drain_state == DRAIN_READ1};
@@ -229,6 +235,8 @@ module prs_resource_state (
           if (drain_take) begin
             drain_state <= DRAIN_IDLE;
             taken[drain_req_resource] <= 1'b1;
+          end else if (lower_waiting) begin
+            drain_state <= DRAIN_IDLE;
           end
         end
       endcase
@@ -239,6 +247,7 @@ module prs_resource_state (
     pipe_word <= {pipe_word[1:0], drain_state == DRAIN_READ1};
     if (drain_state == DRAIN_IDLE) begin
       drain_req_resource <= waiting_index;
+      below_q <= waiting_first - 64'd1;
     end
     if (pipe_valid[2]) begin
       if (pipe_word[2]) begin
@@ -250,6 +259,6 @@ module prs_resource_state (
     end
   end
 
-  assign drain_req_valid = drain_state == DRAIN_OFFER;
+  assign drain_req_valid = (drain_state == DRAIN_OFFER) & ~lower_waiting;
 
 endmodule
