@@ -530,6 +530,44 @@ xcheck-bad:
 	  tail -n 30 $(XCHECK_DIR)/unreset.log; echo "xcheck-bad: the run failed for another reason"; exit 1; \
 	fi
 
+# Stress of one bank engine: whole-PRB symbols with PRB gaps, idle cycles,
+# four rows to a group, drain claims at every antenna's delay and block
+# clears, at two and four lanes. No RE may be lost and every word must hold
+# its sum.
+BANK_QUEUE_DIR := $(CHECKS_DIR)/bank_queue
+BANK_QUEUE_FILES = $(RTL_FILES) $(wildcard models/*.v) tb/bank_queue_tb.sv
+
+.PHONY: bank-queue bank-queue-bad
+bank-queue:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) has no list under files"; exit 1; }
+	@mkdir -p $(BANK_QUEUE_DIR)
+	printf '%s\n' $(BANK_QUEUE_FILES) > $(BANK_QUEUE_DIR)/files.f
+	$(call run_check_sim,$(BANK_QUEUE_DIR)/files.f,bank_queue_tb,$(BANK_QUEUE_DIR)/bank_queue.log) \
+	  || { tail -n 30 $(BANK_QUEUE_DIR)/bank_queue.log; exit 1; }
+	@grep '^bank-queue' $(BANK_QUEUE_DIR)/bank_queue.log
+	@grep -q '^bank-queue passed' $(BANK_QUEUE_DIR)/bank_queue.log || { echo "bank-queue: the stress did not pass"; exit 1; }
+
+# The same stress on a copy of the engine in which an RE that the open tail
+# cannot take goes only to an empty slot, which must lose REs.
+BANK_QUEUE_BAD_SOURCE := rtl/prs_bank_engine.sv
+BANK_QUEUE_BAD_COPY := $(BANK_QUEUE_DIR)/empty_slot/$(notdir $(BANK_QUEUE_BAD_SOURCE))
+
+bank-queue-bad:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) has no list under files"; exit 1; }
+	@mkdir -p $(dir $(BANK_QUEUE_BAD_COPY))
+	sed 's/(fits_tail | other_free | tail_free)/(fits_tail | other_empty)/' $(BANK_QUEUE_BAD_SOURCE) > $(BANK_QUEUE_BAD_COPY)
+	@if cmp -s $(BANK_QUEUE_BAD_SOURCE) $(BANK_QUEUE_BAD_COPY); then echo "bank-queue-bad: no slot choice found"; exit 1; fi
+	printf '%s\n' $(patsubst $(BANK_QUEUE_BAD_SOURCE),$(BANK_QUEUE_BAD_COPY),$(BANK_QUEUE_FILES)) > $(BANK_QUEUE_DIR)/empty_slot.f
+	@$(call run_check_sim,$(BANK_QUEUE_DIR)/empty_slot.f,bank_queue_tb,$(BANK_QUEUE_DIR)/empty_slot.log) \
+	  || { tail -n 30 $(BANK_QUEUE_DIR)/empty_slot.log; echo "bank-queue-bad: the run failed for another reason"; exit 1; }
+	@if grep -q '^bank-queue passed' $(BANK_QUEUE_DIR)/empty_slot.log; then \
+	  echo "bank-queue-bad: the stress passed an engine that drops REs"; exit 1; \
+	elif grep '^bank-queue: RE lost' $(BANK_QUEUE_DIR)/empty_slot.log | head -n 1; then \
+	  echo "bank-queue-bad: the stress failed on the engine that drops REs, as it must"; \
+	else \
+	  tail -n 30 $(BANK_QUEUE_DIR)/empty_slot.log; echo "bank-queue-bad: the stress failed for another reason"; exit 1; \
+	fi
+
 # SLVT share of the latest stage that has a DEF
 VT_RESULTS ?= $(ORFS_RESULTS)
 VT_DEF ?= $(firstword $(wildcard $(addprefix $(VT_RESULTS)/,6_final.def 5_route.def 4_cts.def)) $(VT_RESULTS)/3_place.def)
