@@ -169,6 +169,39 @@ module bank_queue_tb;
     end
   endtask
 
+  // Worst burst: two groups back to back, each of four REs in four rows,
+  // with a drain claim made in the cycle of the first RE or up to two
+  // cycles earlier. An entry of the first group must be free 16 cycles after
+  // its load, when the RE two places behind can come, and one of the second
+  // group 24 cycles after.
+  task automatic run_burst(int delay, int lead);
+    reset = 1'b1;
+    in_valid = 1'b0;
+    in_elsewhere = 1'b0;
+    claim_read = 1'b0;
+    claim_clear = 1'b0;
+    claim_block = 1'b0;
+    claim_row = 8'd250;
+    clear_go = 1'b0;
+    in_value = 32'h0001_0001;
+    repeat (4) @(negedge clk);
+    reset = 1'b0;
+    repeat (20) @(negedge clk);
+    slot_wait = '{0, 0};
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      in_valid = cycle < 8;
+      in_position = 2'(cycle % 4);
+      in_row = 8'(cycle + 1);
+      claim_read = cycle == delay - lead;
+      claim_clear = cycle == delay - lead + 1;
+      claim_block = cycle == delay - lead - 4 || cycle == delay - lead - 3;
+      @(negedge clk);
+    end
+    $display("bank-queue: burst, claim delay %2d, claim made in cycle %0d: first group free within %0d cycles, second within %0d",
+             delay, -lead, slot_wait[0], slot_wait[1]);
+    if (lost != 0 || slot_wait[0] > 16 || slot_wait[1] > 24) failures++;
+  endtask
+
   // One run: the stream, drain claims to rows above the accumulated ones,
   // block clears of those rows, and the buffer compared at the end
   task automatic run_once(int seed);
@@ -282,6 +315,8 @@ module bank_queue_tb;
   logic [1:0][3:0] held_q;
   int              held_since [2][4];
   int              free_since [2][4];
+  int              loaded_at [2][4];
+  int              slot_wait [2];
   int              now;
 
   initial now = 0;
@@ -296,9 +331,11 @@ module bank_queue_tb;
       for (int position = 0; position < 4; position++) begin
         logic held;
         held = dut.pend_q[slot][position] | dut.issued_q[slot][position];
+        if (dut.load[slot][position]) loaded_at[slot][position] = now;
         if (held && !held_q[slot][position]) held_since[slot][position] = now;
         if (!held && held_q[slot][position]) begin
           free_since[slot][position] = now;
+          if (now - loaded_at[slot][position] > slot_wait[slot]) slot_wait[slot] = now - loaded_at[slot][position];
           if (now - held_since[slot][position] > longest_hold) longest_hold = now - held_since[slot][position];
         end
         if (dut.load[slot][position] && (dut.pend_q[1 - slot][position] || dut.issued_q[1 - slot][position])
@@ -315,6 +352,10 @@ module bank_queue_tb;
     total_res = 0;
     held_q = '0;
     seed = 1;
+    lost = 0;
+    for (int delay = 6; delay <= 12; delay += 2)
+      for (int lead = 0; lead < 3; lead++)
+        run_burst(delay, lead);
     for (int slot = 0; slot < 2; slot++)
       for (int position = 0; position < 4; position++)
         free_since[slot][position] = -1000;
@@ -330,7 +371,7 @@ module bank_queue_tb;
       end
     end
     if (failures == 0) $display("bank-queue passed: %0d REs", total_res);
-    else $display("bank-queue failed: %0d of 48 runs", failures);
+    else $display("bank-queue failed: %0d of 60 runs", failures);
     $finish;
   end
 
