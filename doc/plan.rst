@@ -293,20 +293,53 @@ four banks.
 Bank engine
 ~~~~~~~~~~~
 
-Each bank engine has a queue of two group slots of four positions. REs of one
-row in a slot are merged into one word operation: the engine reads the word,
+Each bank engine has a queue of two group slots of four positions, so every
+position has two entries. An RE goes to the open tail slot while its group
+continues there, and otherwise to a free entry of its position in either
+slot, where an entry is free when its RE is neither waiting nor issued. A
+slot is sealed by position 3, by an RE for another bank, by a second cycle
+without an RE and by an RE that the tail cannot take, and the REs of an open
+tail wait for the rest of their group. An age matrix over the eight entries
+keeps the order of arrival. Each word operation takes the oldest waiting RE
+and every waiting RE of the same row in its slot: the engine reads the word,
 registers the macro output next to the macro, adds the REs into their
 positions (I and Q apart, saturating at 16 bits) and writes the word back from
 a register through the self-test multiplexer. A read waits while the port or
 the read stage holds an operation on the same row, so a read never passes an
-earlier write to the same word.
+earlier write to the same word. An entry is free again after the add stage of
+its operation.
 
-At ``LANES`` = 4 a bank sees at most one group of four REs every 16 cycles,
-which is at most four word operations of two port cycles each, plus one drain
-read and one clearing write: 10 of 16 port cycles. At a symbol boundary two
-groups can reach one bank four cycles apart, and the second group slot takes
-that. The unit test at full rate, with every subcarrier a PRS RE, all combs and
-the worst boundary, peaked at both slots of one bank and never overflowed.
+An RE is lost only if both entries of its position are held when it comes,
+that is, if the two REs before it at that position are both unfinished. The
+bound follows from the input. The subcarriers of one bank and position lie 16
+apart in k, and within a symbol the FFT delivers whole PRBs in increasing k.
+A PRB holds three groups of three different banks, so a bank gets at most one
+group per PRB. Two groups of a bank can come back to back (the last group of
+one PRB and the first of the next one present, also across a symbol
+boundary), but the next two then come 12 and 24 beats after the second at
+the earliest. With at most one beat a cycle, the RE two places behind an RE
+of the same position comes 16 cycles after it or later, and 24 or later where
+the first RE is in the second of two groups back to back.
+
+Against that, an RE waits for its group to be sealed (three cycles after the
+first RE of a group that comes one beat a cycle), then for the operations of
+older REs. The port serves four operations in eight cycles when busy, because
+each read is followed by its write four cycles later. The drain claims only a
+bank that held no accumulation in the cycle before, so at most one claim,
+seen 6 to 12 cycles after it was made, falls into a burst and costs it four
+grant cycles. The worst burst is two groups back to back, each of four REs in
+four rows (four comb-4 resources), with such a claim at its start.
+
+``make bank-queue`` checks the bound on one bank engine. It runs that burst
+with the claim at each antenna's delay, made in the cycle of the first RE or
+up to two cycles earlier: each entry of the first group was free within 15
+cycles of its load and each of the second within 19, against the 16 and 24
+cycles before the REs that need them. It then drives whole-PRB symbols with
+more PRB gaps than twelve contexts allow, idle cycles, four rows to a group,
+drain claims at each antenna's delay and block clears, at two and four lanes.
+In 48 runs of 50,000 cycles (157,837 REs) no RE was lost and every word held
+its sum, and where the other entry of a position was held, the entry an RE
+took had been free for one cycle at least.
 
 Drain
 ~~~~~
