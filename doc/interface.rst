@@ -84,7 +84,9 @@ in time order, but any symbol may be missing (uplink slots and symbols in TDD).
 If a symbol ends before the last RE of a resource anyway, the resource's
 context retires when a beat of another symbol arrives.
 At ``LANES`` = 4 a beat may come in every cycle. At ``LANES`` = 2 PRS beats
-must be at least two cycles apart (see Overrun).
+must be at least two cycles apart (see Overrun). The first beats of two
+symbols that carry PRS must be at least 288 core cycles apart, which is the
+time preparation needs for twelve contexts with all 64 descriptors armed.
 
 Pass-through (east, above the street)
 -------------------------------------
@@ -212,7 +214,7 @@ Test (south)
    * - ``test_bist_en``
      - 1
      - Asynchronous. A rising edge starts the memory self-test
-       unconditionally.
+       unconditionally. A rising edge while a test runs has no effect.
    * - ``test_bist_done``
      - 1
      - High from the end of a self-test until the next one starts.
@@ -225,8 +227,9 @@ Register map
 
 Byte addresses are ``ahb_haddr[12:0]``. Registers are 32 bits and live in the
 core domain. Access types: RW read and write, RO read only (writes are
-ignored), W1C write one to clear, WO write only (reads return 0). An address
-that is not listed gets an ERROR response.
+ignored), W1C write one to clear, WO write only (reads return 0). Bits
+without a field read as 0 and ignore writes. An address that is not listed
+gets an ERROR response.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +256,9 @@ that is not listed gets an ERROR response.
      - COMMAND
      - WO
      - 0
-     - [0] BIST_START. [1] CLEAR_START.
+     - [0] BIST_START. [1] CLEAR_START, ignored while the self-test runs
+       and when the same write starts the self-test. If that write's
+       BIST_START is refused, the clear starts.
    * - 0x00C
      - CLEAR_RANGE
      - RW
@@ -363,13 +368,17 @@ Status bits
        prepared tag before preparation had finished. The prepared symbol is
        the earliest armed symbol after the last beat, so an armed symbol that
        never arrives sets MISS. The beat's symbol is passed through
-       unaccumulated.
+       unaccumulated. After a core reset and until the first beat, every
+       armed symbol counts as after the last beat.
    * - OVERRUN
-     - a PRS RE arrived less than 4/``LANES`` cycles after the previous PRS
-       RE. It is passed through, not accumulated, and counted.
+     - at ``LANES`` = 2, an RE that would be accumulated came in the cycle
+       after an accumulated RE. It is passed through, not accumulated, and
+       counted.
    * - CONTEXT_LIMIT
-     - more than twelve resources carry one symbol. The twelve lowest
-       indices are kept.
+     - more than twelve descriptors that are not refused carry one symbol.
+       Descriptors are taken in index order and a refused one takes no
+       context. The first one beyond twelve that is not refused sets the bit,
+       and the descriptors after it are neither refused nor counted.
    * - REFUSED
      - preparation refused a resource whose block range does not fit in the
        buffer, whose comb offset is not below its comb, whose PRB count is 0
@@ -378,7 +387,7 @@ Status bits
        REFUSED_INDEX names it.
    * - SATURATED
      - a lane output or an accumulated slot saturated. SAT names the
-       resource.
+       resource. Only accumulated REs count.
    * - BIST_REFUSED
      - a BIST_START command was refused.
    * - ARM_REFUSED
@@ -386,7 +395,13 @@ Status bits
    * - BIST_DONE
      - a self-test ended.
    * - ACTIVE (RO)
-     - contexts are active or prepared, or a repetition is being counted.
+     - contexts are active or prepared, or a repetition is being counted. A
+       prepared symbol holds ACTIVE even if preparation refused all its
+       descriptors. A resource that waits for its next repetition does not
+       hold it, so a self-test taken then clears its count and sums.
+   * - DRAIN_BUSY (RO)
+     - a resource is being drained, from the start of its drain until its
+       DONE bit is set. The resources that wait show in PENDING.
 
 Descriptor format
 ~~~~~~~~~~~~~~~~~
@@ -482,10 +497,12 @@ so a half-written mask is never used. While a bank is armed, writes to its
 SLOT and MASK registers get an ERROR response and change nothing. A bank must
 be armed at least 400 core cycles before the first beat of the first symbol
 that it arms, so that preparation can finish. Two banks serve PRS in
-consecutive slots: the bank of slot S is free again from the first beat of
-slot S + 1, and firmware refills it for slot S + 2 during slot S + 1.
+consecutive slots: the bank of slot S is free again five core cycles after
+the first beat of slot S + 1 is sampled, and firmware refills it for slot
+S + 2 during slot S + 1.
 
-The hardware clears ARMED when the first beat of a later slot arrives. Later
+The hardware clears ARMED five core cycles after it samples the first beat of
+a later slot. Later
 means that the beat's slot count, frame x 10 x 2^MU + slot, lies 1 to
 512 x 10 x 2^MU - 1 slots after the bank's, modulo 1024 frames. A bank is so
 disarmed once its slot has passed and cannot match again when the frame number
@@ -540,6 +557,8 @@ For each antenna with sample (I, Q):
 2. v_I = u_I x cos - u_Q x sin, v_Q = u_I x sin + u_Q x cos.
 3. out = (v + 2^(14 + SCALE)) >> (15 + SCALE), arithmetic shift, then
    saturated to -32768 to 32767. Saturation sets the resource's SAT bit.
+   Only accumulated REs pass the lanes, so an RE that is dropped, lost to
+   overlap, an overrun or blocked sets neither SAT nor SATURATED.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -553,8 +572,10 @@ blocks from BASE_BLOCK on, and preparation refuses it unless they end at or
 below block 255.
 
 Every descriptor that an armed bank's mask selects and whose SYMBOLS holds the
-symbol gets a context for it, complete and done ones included, so their REs
-are still matched, flagged and counted against the limit of twelve. An RE of
+symbol gets a context for it, complete and done ones included, except refused
+descriptors and those beyond the twelfth. So the REs of complete and done
+resources are still matched, flagged and counted against the limit of
+twelve. An RE of
 a matching context is accumulated when its map code is 0 or 1, it is not an
 overrun, its resource is neither complete nor done and no self-test runs. Whatever
 the outcome, every beat that matches a context steps that context's sequence
@@ -578,14 +599,17 @@ itself never writes the masks.
 
 CLEAR_START zeroes blocks FIRST_BLOCK to LAST_BLOCK (nothing if LAST_BLOCK is
 below FIRST_BLOCK) in all sixteen buffer macros, at the lowest priority of
-each bank. CLEAR_BUSY is high until it ends. Firmware clears the blocks it
-will use after reset.
+each bank. CLEAR_BUSY is high until it ends. A CLEAR_START while a clear runs
+stops that clear and starts one of the current CLEAR_RANGE, and blocks of the
+earlier range that it had not reached keep their contents. Firmware clears
+the blocks it will use after reset.
 
 Overrun
 ~~~~~~~
 
-At ``LANES`` = 2 each lane serves two antennas on alternate cycles. A PRS RE
-that arrives one cycle after the previous PRS RE is an overrun. At
+At ``LANES`` = 2 each lane serves two antennas on alternate cycles. An RE
+that would be accumulated is an overrun when the cycle before accumulated an
+RE, so an RE right after an overrun or a dropped RE is accumulated. At
 ``LANES`` = 4 no overrun can occur.
 
 Memory self-test
@@ -603,12 +627,17 @@ runs, an accumulation is still in a bank queue, or a self-test runs. A rising
 edge on ``test_bist_en`` starts the test with no such check. While it runs the
 pass-through forwards every beat with ``pt_puncture`` low, nothing is
 accumulated, ``est_valid`` stays low, table accesses get ERROR and writes of
-ARMED = 1 get ERROR and set ARM_REFUSED.
+ARMED = 1 get ERROR and set ARM_REFUSED. A beat that arrives while the test
+runs sets no status bit. Writes of SLOT and MASK to a bank that is not armed,
+and writes of ARMED = 0, are carried out, and the end of the test clears
+them.
 
 At its end the test sets BIST_DONE and the BIST_MACRO results, drives
 ``test_bist_done`` high and ``test_bist_fail`` from the results, and clears
-the bank registers, the counts, reference symbols, PENDING and DONE bits, the
-drain queue and the held map word. Tables and maps must then be rewritten.
+the bank registers, the repetition counts, reference symbols, PENDING and
+DONE bits, the drain queue and the held map word. OVERRUN_COUNT, SAT, the
+sticky status bits and both table holding registers are kept. Tables and maps
+must then be rewritten.
 
 Table access
 ------------
@@ -620,8 +649,9 @@ one for writes and one for reads.
   register, replacing what was there, and completes at once.
 - A high-half write to the word held there commits the whole word to the
   macro, empties the write holding register and completes when the word is
-  written. A high-half write with no matching low half gets ERROR and writes
-  nothing, so a second high half needs a new low half.
+  written. A high-half write with no matching low half gets ERROR, writes
+  nothing and leaves the write holding register as it was, so a second high
+  half needs a new low half.
 - A low-half read reads the word from the macro, returns bits [31:0] and keeps
   bits [63:32] with the word address in the read holding register.
 - A high-half read of the word held there returns the held half without a
@@ -654,6 +684,10 @@ Requests that can meet
    * - Block clear against accumulation or drain
      - The clear waits. Firmware must not clear the blocks of an armed or
        pending resource; the outcome is then free.
+   * - CLEAR_START against a running clear
+     - The running clear stops and a clear of the current CLEAR_RANGE starts.
+       Blocks of the earlier range that it had not reached keep their
+       contents.
    * - Arming against done
      - The engine sets DONE and firmware writes masks and DONE, so they never
        write the same bit. A DONE clear and the setting of DONE for the same
