@@ -1,7 +1,9 @@
 `timescale 1ns / 1ps
 
 // Self-checking bench of rebec_prs, one run for each +test=NAME
-module rebec_prs_tb;
+module rebec_prs_tb #(
+  parameter int BENCH_LANES = 2
+);
 
   import prs_tb_pkg::*;
 
@@ -72,7 +74,9 @@ module rebec_prs_tb;
   logic         test_bist_done;
   logic         test_bist_fail;
 
-  rebec_prs dut (
+  rebec_prs #(
+    .LANES(BENCH_LANES)
+  ) dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fab_clk       (fab_clk),
@@ -2010,6 +2014,307 @@ module rebec_prs_tb;
     set_config(0, 0);
   endtask
 
+  // Beats placed cycle by cycle
+  int          stream_prs;
+  logic [31:0] stream_state;
+
+  // Context match of one RE in the armed banks, as preparation builds them
+  function automatic logic prs_re(int frame, int slot, int symbol, int prb, int sc);
+    logic [63:0] armed_mask;
+    logic [63:0] word0;
+    int comb;
+    int first_symbol;
+    int kept;
+    armed_mask = '0;
+    for (int bank = 0; bank < 2; bank++)
+      if (shadow_armed[bank] && shadow_tag[bank] == {10'(frame), 8'(slot)})
+        armed_mask |= shadow_mask[bank];
+    kept = 0;
+    for (int index = 0; index < 64; index++) begin
+      word0 = shadow_word0[index];
+      if (!armed_mask[index] || shadow_refused[index] || !word0[27 + symbol]) continue;
+      kept++;
+      if (kept > 12) break;
+      comb = comb_size(word0[22:21]);
+      first_symbol = 0;
+      while (!word0[27 + first_symbol]) first_symbol++;
+      if (prb >= int'(word0[11:0]) && prb < int'(word0[11:0]) + int'(word0[20:12]) &&
+          sc % comb == (int'(word0[26:23]) + comb_stagger(comb, symbol - first_symbol)) % comb)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // One beat at FIFO position `earliest`, or later where the lanes need PRS
+  // beats further apart. FIFO positions are core cycles while the FIFO is
+  // kept full, which push_beat does.
+  task automatic push_re(input int frame, input int slot, input int symbol, input int prb,
+                         input int sc, input int earliest);
+    beat_t beat;
+    int position;
+    logic prs;
+    shadow_beat(frame, slot);
+    prs = prs_re(frame, slot, symbol, prb, sc);
+    position = earliest > fifo_tail ? earliest : fifo_tail;
+    if (prs && position < stream_prs + min_spacing) position = stream_prs + min_spacing;
+    if (position > fifo_tail) push_idle(position - fifo_tail);
+    beat = '0;
+    beat.valid = 1'b1;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      stream_state = xorshift32(stream_state);
+      beat.data[32 * antenna +: 32] = stream_state;
+    end
+    beat.frame = 10'(frame);
+    beat.slot = 8'(slot);
+    beat.symbol = 4'(symbol);
+    beat.prb = 12'(prb);
+    beat.sc = 4'(sc);
+    beat.record = NO_RECORD;
+    beat.puncture = {1'b0, expected_puncture(frame, slot, symbol, prb, sc)};
+    if (prs) stream_prs = position;
+    push_beat(beat);
+  endtask
+
+  // Whole PRBs at one beat per cycle, apart from the PRS spacing
+  task automatic push_run(input int frame, input int slot, input int symbol, input int first_prb,
+                          input int count);
+    for (int prb = first_prb; prb < first_prb + count; prb++)
+      for (int sc = 0; sc < 12; sc++) push_re(frame, slot, symbol, prb, sc, fifo_tail);
+  endtask
+
+  // Drains of every resource in a mask, then their DONE bits cleared
+  task automatic drain_and_release(input logic [63:0] mask, input int timeout_cycles);
+    fft_flush();
+    for (int index = 0; index < 64; index++)
+      if (mask[index]) wait_drained(index, timeout_cycles);
+    wait_core(40);
+    reg_expect(REG_DONE_LO, mask[31:0], mask[31:0], "DONE after the drain");
+    reg_expect(REG_DONE_HI, mask[63:32], mask[63:32], "DONE after the drain");
+    reg_write(REG_DONE_LO, mask[31:0], 1'b0, "DONE clear");
+    reg_write(REG_DONE_HI, mask[63:32], 1'b0, "DONE clear");
+  endtask
+
+  // Status events that legal traffic never raises. SATURATED is left out,
+  // because full-scale random samples can saturate a lane output.
+  task automatic status_clean(input string what);
+    status_expect(32'h0, (32'(1) << ST_OVERLAP) | (32'(1) << ST_MISS) | (32'(1) << ST_OVERRUN) |
+                  (32'(1) << ST_CONTEXT_LIMIT) | (32'(1) << ST_REFUSED), what);
+  endtask
+
+  // Slots of the sweep, from frame 70 on
+  function automatic void slot_of(int slot_index, output int frame, output int slot);
+    frame = 70 + slot_index / 10;
+    slot = slot_index % 10;
+  endfunction
+
+  // PRB 0 of symbol 3 with sc 1 and sc 3 placed after sc 0, the rest of the
+  // PRB five cycles apart, then one beat of the next slot
+  task automatic gaps_slot(input int slot_index, input logic [63:0] mask, input int second,
+                           input int third);
+    int frame;
+    int slot;
+    int start;
+    int errors_before;
+    errors_before = check_errors;
+    slot_of(slot_index, frame, slot);
+    arm_bank(0, frame, slot, mask);
+    push_idle(500);
+    for (int index = 0; index < 64; index++)
+      if (mask[index]) expect_pattern(index, prb_range(0, 0));
+
+    start = fifo_tail;
+    push_re(frame, slot, 3, 0, 0, start);
+    push_re(frame, slot, 3, 0, 1, start + second);
+    push_re(frame, slot, 3, 0, 2, start + second + 1);
+    push_re(frame, slot, 3, 0, 3, start + third);
+    for (int sc = 4; sc < 12; sc++) push_re(frame, slot, 3, 0, sc, start + third + 5 * (sc - 3));
+    slot_of(slot_index + 1, frame, slot);
+    push_re(frame, slot, 0, 0, 0, fifo_tail);
+    drain_and_release(mask, 2000);
+    if (check_errors != errors_before)
+      fail($sformatf("k = 0, 1 and 3 at cycles 0, %0d and %0d: drains above differ, %s", second,
+                     third, "expected every RE accumulated"));
+  endtask
+
+  // Bank 0 of every antenna gets three REs of one row with idle cycles
+  // between them, swept over the cycles of the second and the third
+  task automatic test_queue_gaps();
+    logic [63:0] pair_mask;
+    logic [63:0] triple_mask;
+    int slot_index;
+    bring_up();
+    clear_status();
+    write_descriptor(12, desc_word0(0, 1, 1, 0, 14'h8, 120, 0, 0), desc_word1(0, 0, 0, 0));
+    write_descriptor(55, desc_word0(0, 1, 0, 1, 14'h8, 550, 0, 0), desc_word1(40, 0, 0, 0));
+    write_descriptor(31, desc_word0(0, 1, 3, 1, 14'h8, 310, 0, 0), desc_word1(80, 0, 0, 0));
+    write_descriptor(56, desc_word0(0, 1, 1, 3, 14'h8, 560, 0, 0), desc_word1(120, 0, 0, 0));
+    write_map_symbol(0, 3, '0);
+    pair_mask = (64'(1) << 12) | (64'(1) << 55);
+    triple_mask = (64'(1) << 12) | (64'(1) << 31) | (64'(1) << 56);
+
+    // k = 0, 1 and 3 at cycles 0, 3 and 6, from two resources and from three
+    slot_index = 0;
+    gaps_slot(slot_index, pair_mask, 3, 6);
+    slot_index += 2;
+    gaps_slot(slot_index, triple_mask, 3, 6);
+    slot_index += 2;
+
+    for (int second = min_spacing; second <= 5; second++) begin
+      for (int third = second + min_spacing; third <= 9; third++) begin
+        if (second == 3 && third == 6) continue;
+        gaps_slot(slot_index, pair_mask, second, third);
+        slot_index += 2;
+      end
+    end
+    note($sformatf("%0d spacings swept", slot_index / 2));
+    status_clean("STATUS after the spacing sweep");
+  endtask
+
+  // Bank 0 REs packed at a symbol boundary and across skipped PRBs, with
+  // one beat per cycle wherever the PRS spacing allows it
+  task automatic test_queue_boundary();
+    logic [63:0] mask;
+    bring_up();
+    clear_status();
+
+    // The last RE of symbol 6, then k = 0 and k = 3 of symbol 7
+    write_descriptor(4, desc_word0(0, 39, 1, 1, 14'h40, 40, 0, 0), desc_word1(0, 0, 0, 0));
+    write_descriptor(9, desc_word0(0, 1, 1, 0, 14'h80, 90, 0, 0), desc_word1(40, 0, 0, 0));
+    write_descriptor(10, desc_word0(0, 1, 1, 3, 14'h80, 100, 0, 0), desc_word1(60, 0, 0, 0));
+    write_map_symbol(0, 6, '0);
+    write_map_symbol(0, 7, '0);
+    mask = (64'(1) << 4) | (64'(1) << 9) | (64'(1) << 10);
+    arm_bank(0, 80, 3, mask);
+    push_idle(500);
+    expect_pattern(4, prb_range(0, 38));
+    expect_pattern(9, prb_range(0, 0));
+    expect_pattern(10, prb_range(0, 0));
+    push_run(80, 3, 6, 0, 39);
+    push_run(80, 3, 7, 0, 1);
+    push_re(80, 4, 0, 0, 0, fifo_tail);
+    drain_and_release(mask, 4000);
+
+    // PRB 75 belongs to no resource and is left out, so that k = 896, 897,
+    // 899, 912 and 915 reach bank 0 within a few cycles
+    write_descriptor(21, desc_word0(70, 5, 0, 1, 14'h4, 210, 0, 0), desc_word1(0, 0, 0, 0));
+    write_descriptor(22, desc_word0(74, 1, 1, 0, 14'h4, 220, 0, 0), desc_word1(20, 0, 0, 0));
+    write_descriptor(23, desc_word0(76, 2, 1, 0, 14'h4, 230, 0, 0), desc_word1(40, 0, 0, 0));
+    write_descriptor(24, desc_word0(76, 2, 3, 3, 14'h4, 240, 0, 0), desc_word1(60, 0, 0, 0));
+    write_map_symbol(0, 2, '0);
+    mask = (64'(1) << 21) | (64'(1) << 22) | (64'(1) << 23) | (64'(1) << 24);
+    arm_bank(0, 81, 3, mask);
+    push_idle(500);
+    expect_pattern(21, prb_range(0, 4));
+    expect_pattern(22, prb_range(0, 0));
+    expect_pattern(23, prb_range(0, 1));
+    expect_pattern(24, prb_range(0, 1));
+    push_run(81, 3, 2, 70, 5);
+    push_run(81, 3, 2, 76, 2);
+    push_re(81, 4, 0, 0, 0, fifo_tail);
+    drain_and_release(mask, 4000);
+    status_clean("STATUS after the packed REs");
+  endtask
+
+  // Resources in the order their drains start
+  int drain_order [16];
+  int drain_order_count;
+
+  always @(posedge core_clk) begin
+    if (monitors_on && est_valid === 1'b1 && est_word == 10'd0 && est_antenna == 2'd0) begin
+      if (drain_order_count < 16) drain_order[drain_order_count] = int'(est_resource);
+      drain_order_count++;
+    end
+  end
+
+  // Four small resources complete in falling index order while a large one
+  // drains, and must then drain lowest index first
+  task automatic test_drain_order();
+    int expected [5] = '{60, 10, 20, 30, 40};
+    logic [63:0] mask;
+    string seen;
+    string wanted;
+    int waited;
+    bring_up();
+    clear_status();
+    write_descriptor(60, desc_word0(0, 100, 0, 0, 14'h10, 600, 0, 0), desc_word1(0, 0, 0, 0));
+    mask = 64'(1) << 60;
+    for (int i = 0; i < 4; i++) begin
+      write_descriptor(40 - 10 * i, desc_word0(i, 1, 3, i + 1, 14'h20, 400 - 100 * i, 0, 0),
+                       desc_word1(100 + 4 * i, 0, 0, 0));
+      mask[40 - 10 * i] = 1'b1;
+    end
+    write_map_symbol(0, 4, '0);
+    write_map_symbol(0, 5, '0);
+    arm_bank(0, 90, 5, mask);
+    push_idle(500);
+    expect_pattern(60, prb_range(0, 99));
+    for (int i = 0; i < 4; i++) expect_pattern(40 - 10 * i, prb_range(0, 0));
+
+    // Symbol 5 waits until resource 60 is draining. Sent at once, resource 40
+    // completes before the drain can take 60, and 40 first is then correct.
+    drain_order_count = 0;
+    push_run(90, 5, 4, 0, 100);
+    fft_flush();
+    waited = 0;
+    while (drain_order_count == 0 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (drain_order_count == 0) fail("resource 60 did not start to drain after its last RE");
+    push_run(90, 5, 5, 0, 5);
+    push_re(90, 6, 0, 0, 0, fifo_tail);
+    fft_flush();
+    reg_expect(REG_PENDING_LO, mask[31:0], 32'hFFFF_FFFF, "PENDING while resource 60 drains");
+    reg_expect(REG_PENDING_HI, mask[63:32], 32'hFFFF_FFFF, "PENDING while resource 60 drains");
+    drain_and_release(mask, 8000);
+
+    seen = "";
+    wanted = "";
+    for (int i = 0; i < drain_order_count && i < 16; i++)
+      seen = {seen, i == 0 ? "" : ", ", $sformatf("%0d", drain_order[i])};
+    foreach (expected[i]) wanted = {wanted, i == 0 ? "" : ", ", $sformatf("%0d", expected[i])};
+    note($sformatf("drain order %s", seen));
+    if (seen != wanted)
+      fail($sformatf("resources drained in the order %s, expected %s", seen, wanted));
+    status_clean("STATUS after the drains");
+  endtask
+
+  // COMMAND and the unused words below 0x080 against the bank registers
+  task automatic test_command_read();
+    logic [12:0] unused [10] = '{13'h038, 13'h03C, 13'h060, 13'h064, 13'h068, 13'h06C, 13'h070,
+                                13'h074, 13'h078, 13'h07C};
+    logic [31:0] written [8] = '{32'h0002_5A3C, 32'h1357_9BDF, 32'h4C3B_2A19, 32'h7654_3210,
+                                 32'h0001_C3A5, 32'hF0E1_D2C3, 32'h2468_ACE0, 32'hFEDC_BA98};
+    logic [31:0] field [4] = '{32'h0003_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0001};
+    logic [31:0] data;
+
+    // The first access after reset
+    reg_write(bank_reg(0, 2), 32'h89AB_CDEF, 1'b0, "BANK0_MASK_HI");
+    reg_expect(REG_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND after a BANK0_MASK_HI write");
+
+    // Every bank register in turn, ARMED left clear
+    for (int i = 0; i < 8; i++) begin
+      reg_write(bank_reg(i / 4, i % 4), written[i], 1'b0, "bank register");
+      reg_expect(REG_COMMAND, 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("COMMAND after a write to 0x%h", bank_reg(i / 4, i % 4)));
+    end
+    for (int i = 0; i < 8; i++)
+      reg_expect(bank_reg(i / 4, i % 4), written[i], field[i % 4], "bank register read back");
+
+    // The rest of the map below 0x080, at reset values
+    reg_expect(REG_ID, 32'h5052_0100 | 32'(lanes), 32'hFFFF_FFFF, "ID");
+    reg_expect(REG_CONFIG, 32'h0, 32'hFFFF_FFFF, "CONFIG");
+    reg_expect(REG_CLEAR_RANGE, 32'h0, 32'hFFFF_FFFF, "CLEAR_RANGE");
+    reg_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS");
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    reg_expect(REG_REFUSED_INDEX, 32'h0, 32'hFFFF_FFFF, "REFUSED_INDEX");
+    reg_expect(REG_OVERRUN_COUNT, 32'h0, 32'hFFFF_FFFF, "OVERRUN_COUNT");
+    for (logic [12:0] addr = REG_DONE_LO; addr <= REG_PENDING_HI; addr += 13'h4)
+      reg_expect(addr, 32'h0, 32'hFFFF_FFFF, "DONE, SAT and PENDING");
+    foreach (unused[i]) reg_read(unused[i], data, 1'b1, "unused word");
+    reg_expect(REG_COMMAND, 32'h0, 32'hFFFF_FFFF, "COMMAND at the end");
+  endtask
+
   // Bench state at time zero, so that no check reads a random start
   task automatic init_bench();
     check_errors = 0;
@@ -2090,6 +2395,9 @@ module rebec_prs_tb;
     capture_seen = '0;
     capture_slot = -1;
     capture_symbol = -1;
+    stream_prs = -16;
+    stream_state = 32'h2545_F491;
+    drain_order_count = 0;
   endtask
 
   // Both resets, as at power-up or between vector files
@@ -2209,6 +2517,10 @@ module rebec_prs_tb;
       "bist_every": test_bist_every();
       "descriptors": play_case("descriptors");
       "map_stream": test_map_stream();
+      "queue_gaps": test_queue_gaps();
+      "queue_boundary": test_queue_boundary();
+      "drain_order": test_drain_order();
+      "command_read": test_command_read();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
