@@ -82,7 +82,11 @@
       "+test=errors",
       "+test=tables",
       "+test=map_stream",
-      "+test=descriptors"
+      "+test=descriptors",
+      "+test=queue_gaps",
+      "+test=queue_boundary",
+      "+test=drain_order",
+      "+test=command_read"
     ]
   },
   "spec": "doc/plan.rst",
