@@ -83,10 +83,7 @@
       "+test=tables",
       "+test=map_stream",
       "+test=descriptors",
-      "+test=queue_gaps",
-      "+test=queue_boundary",
-      "+test=drain_order",
-      "+test=command_read"
+      "+test=queues"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,9 +1,7 @@
 `timescale 1ns / 1ps
 
 // Self-checking bench of rebec_prs, one run for each +test=NAME
-module rebec_prs_tb #(
-  parameter int BENCH_LANES = 2
-);
+module rebec_prs_tb;
 
   import prs_tb_pkg::*;
 
@@ -74,9 +72,7 @@ module rebec_prs_tb #(
   logic         test_bist_done;
   logic         test_bist_fail;
 
-  rebec_prs #(
-    .LANES(BENCH_LANES)
-  ) dut (
+  rebec_prs dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .fab_clk       (fab_clk),
@@ -2521,6 +2517,18 @@ module rebec_prs_tb #(
       "queue_boundary": test_queue_boundary();
       "drain_order": test_drain_order();
       "command_read": test_command_read();
+      "queues": begin
+        test_command_read();
+        wait_drains(20000);
+        reset_both();
+        test_queue_gaps();
+        wait_drains(20000);
+        reset_both();
+        test_queue_boundary();
+        wait_drains(20000);
+        reset_both();
+        test_drain_order();
+      end
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
