@@ -568,6 +568,29 @@ bank-queue-bad:
 	  tail -n 30 $(BANK_QUEUE_DIR)/empty_slot.log; echo "bank-queue-bad: the stress failed for another reason"; exit 1; \
 	fi
 
+# Directed bench runs at four lanes, on a copy of the top whose LANES is 4.
+# The vector runs are left out, since their vectors are made for two lanes.
+BENCH_FOUR_DIR := $(CHECKS_DIR)/bench_four_lanes
+BENCH_FOUR_TOP := $(BENCH_FOUR_DIR)/rebec_prs.sv
+BENCH_FOUR_RUNS ?= queues map_stream
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
+
+.PHONY: bench-four-lanes
+bench-four-lanes:
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) has no list under files"; exit 1; }
+	@mkdir -p $(BENCH_FOUR_DIR)
+	sed 's/parameter int LANES = 2/parameter int LANES = 4/' rtl/rebec_prs.sv > $(BENCH_FOUR_TOP)
+	@if cmp -s rtl/rebec_prs.sv $(BENCH_FOUR_TOP); then echo "bench-four-lanes: no LANES default of 2 found"; exit 1; fi
+	@status=0; \
+	for run in $(BENCH_FOUR_RUNS); do \
+	  printf '%s\n' $(patsubst rtl/rebec_prs.sv,$(BENCH_FOUR_TOP),$(RTL_FILES)) $(wildcard models/*.v) \
+	    $(filter-out models/%,$(BENCH_FILES)) +test=$$run > $(BENCH_FOUR_DIR)/$$run.f; \
+	  $(call run_check_sim,$(BENCH_FOUR_DIR)/$$run.f,rebec_prs_tb,$(BENCH_FOUR_DIR)/$$run.log); \
+	  if grep -q '^BENCH PASS' $(BENCH_FOUR_DIR)/$$run.log; then echo "bench-four-lanes: $$run passed"; \
+	  else grep '^BENCH' $(BENCH_FOUR_DIR)/$$run.log || tail -n 20 $(BENCH_FOUR_DIR)/$$run.log; status=1; fi; \
+	done; \
+	exit $$status
+
 # SLVT share of the latest stage that has a DEF
 VT_RESULTS ?= $(ORFS_RESULTS)
 VT_DEF ?= $(firstword $(wildcard $(addprefix $(VT_RESULTS)/,6_final.def 5_route.def 4_cts.def)) $(VT_RESULTS)/3_place.def)

@@ -908,9 +908,9 @@ hashes of each resource's drain and of each record's punctured beats.
 
 The self-checking testbench (``tb/``) plays those vectors and adds directed
 tests for what needs exact timing at the ports. An assertion holds every beat
-to exactly eight cycles through the pass-through. The bench runs at two lanes
-by default and at four with its parameter ``BENCH_LANES`` = 4, where the
-vector runs need vectors made for four lanes. The runs, each selected by
+to exactly eight cycles through the pass-through. ``make bench-four-lanes``
+runs the directed runs on a copy of the top built with ``LANES`` = 4. The
+vector runs need vectors made for two lanes. The runs, each selected by
 ``+test=``:
 
 .. list-table::
@@ -955,19 +955,16 @@ vector runs need vectors made for four lanes. The runs, each selected by
    * - ``bist_every``
      - The same stuck bit in all nineteen macro models, every comparator
        reporting it.
-   * - ``queue_gaps``
-     - Three REs of one row to one bank at cycles 0, 3 and 6 from two and
-       from three resources, then the second and third swept over cycles 1
-       to 9, every drained position checked.
-   * - ``queue_boundary``
-     - The last RE of a 39-PRB symbol and two REs of the next symbol right
-       behind it on one bank, and five REs on one bank across a skipped PRB.
-   * - ``drain_order``
-     - Four one-PRB resources complete in falling index order while a
-       100-PRB resource drains, and drain lowest index first.
-   * - ``command_read``
-     - COMMAND after a bank register write, every bank register, the other
-       registers below 0x080 at reset and the unused words there.
+   * - ``queues``
+     - COMMAND after a bank register write, every bank register and the
+       unused words below 0x080 (``command_read``). Three REs of one row to
+       one bank at cycles 0, 3 and 6 from two and from three resources, then
+       the second and third swept over cycles 1 to 9 (``queue_gaps``). The
+       last RE of a 39-PRB symbol and two REs of the next symbol right behind
+       it on one bank, and five REs on one bank across a skipped PRB
+       (``queue_boundary``). Four one-PRB resources that complete in falling
+       index order while a 100-PRB resource drains, and drain lowest index
+       first (``drain_order``). Each part also runs alone under its own name.
 
 The sign-off command runs the bench in Verilator, draws mutants of the RTL,
 and from RTL freeze on measures coverage. One drawn mutant is not caught,
