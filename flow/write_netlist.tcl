@@ -93,37 +93,58 @@ foreach inst [$block getInsts] {
     dict set gates [gate_key [$inst getName]] $inst
   }
 }
+
+# A copy of a gate that sits behind another gate takes its clock from a copy
+# of that gate, and matches only once that copy is folded, so the copies are
+# folded in passes until none is left.
 set folded 0
 set rebuilt 0
-foreach copy $copies {
-  set key [gate_key [$copy getName]]
-  if {![dict exists $gates $key]} {
-    utl::error FLW 924 "clock gate copy [$copy getName] has no gate of its name"
-  }
-  set gate [dict get $gates $key]
-  foreach pin {CLK SE} {
-    if {[net_root [$copy findITerm $pin]] ne [net_root [$gate findITerm $pin]]} {
-      utl::error FLW 925 "clock gate copy [$copy getName] differs from [$gate getName] at $pin"
+while {[llength $copies] > 0} {
+  set waiting {}
+  foreach copy $copies {
+    set key [gate_key [$copy getName]]
+    if {![dict exists $gates $key]} {
+      utl::error FLW 924 "clock gate copy [$copy getName] has no gate of its name"
     }
-  }
-  if {[net_root [$copy findITerm ENA]] ne [net_root [$gate findITerm ENA]]} {
-    incr rebuilt
-  }
-  set gate_net [[$gate findITerm GCLK] getNet]
-  set copy_net [[$copy findITerm GCLK] getNet]
-  if {$copy_net ne "NULL"} {
-    foreach iterm [$copy_net getITerms] {
-      if {[$iterm getInst] ne $copy} {
-        $iterm disconnect
-        $iterm connect $gate_net
+    set gate [dict get $gates $key]
+    set matched 1
+    foreach pin {CLK SE} {
+      if {[net_root [$copy findITerm $pin]] ne [net_root [$gate findITerm $pin]]} {
+        set matched 0
+        set differs $pin
       }
     }
+    if {!$matched} {
+      lappend waiting [list $copy $gate $differs]
+      continue
+    }
+    if {[net_root [$copy findITerm ENA]] ne [net_root [$gate findITerm ENA]]} {
+      incr rebuilt
+    }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set copy_net [[$copy findITerm GCLK] getNet]
+    if {$copy_net ne "NULL"} {
+      foreach iterm [$copy_net getITerms] {
+        if {[$iterm getInst] ne $copy} {
+          $iterm disconnect
+          $iterm connect $gate_net
+        }
+      }
+    }
+    odb::dbInst_destroy $copy
+    if {$copy_net ne "NULL"} {
+      odb::dbNet_destroy $copy_net
+    }
+    incr folded
   }
-  odb::dbInst_destroy $copy
-  if {$copy_net ne "NULL"} {
-    odb::dbNet_destroy $copy_net
+  if {[llength $waiting] == [llength $copies]} {
+    lassign [lindex $waiting 0] copy gate differs
+    utl::error FLW 925 "clock gate copy [$copy getName] differs from [$gate getName] at $differs"
   }
-  incr folded
+  set copies {}
+  foreach entry $waiting {
+    lappend copies [lindex $entry 0]
+  }
 }
 
 # Taps, fillers and decaps carry no logic and have no timing views.
