@@ -149,7 +149,8 @@ check-floorplan: $(ORFS_RESULTS)/3_place.def
 
 # The same check on two broken copies, which must each fail: one buffer turned
 # from its orientation, and the die cut to the earlier 1.487:1 outline. Then
-# the placed design against a rail feed limit of 1 um, which must fail too.
+# the placed design against a rail feed limit of 1 um, and its regions at a
+# bound of 0.55 with no pending list, which must fail too.
 check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	@mkdir -p $(CHECK_DIR)
 	sed -E '0,/(fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/s//\1 N ;/' $< > $(CHECK_DIR)/turned_buffer.def
@@ -166,7 +167,7 @@ check-floorplan-bad: $(ORFS_RESULTS)/3_place.def
 	fi
 	@grep '^FAIL rail feed' $(CHECK_DIR)/rail_gap.log || { echo "check-floorplan-bad: the 1 um rail feed limit failed for another reason"; exit 1; }
 	@echo "check-floorplan-bad: the check failed on a rail feed limit of 1 um, as it must"
-	@if $(CHECK_ENV) CHECK_DEF=$< FP_DENSITY_BOUND=0.55 openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/density_bound.log; then \
+	@if $(CHECK_ENV) CHECK_DEF=$< CHECK_PENDING=/dev/null FP_DENSITY_BOUND=0.55 openroad -no_splash -no_init -exit scripts/check_floorplan.tcl > $(CHECK_DIR)/density_bound.log; then \
 	  echo "check-floorplan-bad: the check passed the regions at a bound of 0.55"; exit 1; \
 	fi
 	@grep '^FAIL density' $(CHECK_DIR)/density_bound.log || { echo "check-floorplan-bad: the 0.55 bound failed for another reason"; exit 1; }
