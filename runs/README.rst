@@ -329,6 +329,15 @@ edge.
      - hold +5.1 (FF); overflow 0 / 0 tracks; router markers 0; sign-off drc and routing passed
      - 15,313
      - ``global_route.rst``
+   * - RTL repair of the bank queue, drain order and COMMAND read, ``make THREADS=8 signoff`` at commit 92bae4b, SIGNOFF PASS, ECO sign-off not run
+     - 2
+     - 101,636
+     - GDS, whole sign-off of the frozen database
+     - +26.6
+     - 0.0
+     - sign-off setup +31.8 (SS), hold +0.8 (FF); 186.0 mW; overflow 0 / 0 tracks; router markers 0
+     - 15,957
+     - ``rtl_repair.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -392,3 +401,7 @@ Records
      - The 1.1 clock tree tabled at SS, why its register paths lost their
        setup margin to the clock, the gates split by place and the setup
        margin that the hold steps keep, and the figures before and after.
+   * - ``rtl_repair.rst``
+     - The bank queue, drain order and COMMAND read faults, their repair and
+       bench tests, the bank queue stress, and the whole sign-off of the
+       repaired design.

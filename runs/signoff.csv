@@ -1,20 +1,20 @@
 name,figure,value
 rebec_prs,bench_lanes,2
 rebec_prs,bench_symbol_cycles,6527
-rebec_prs,cell_area_um2,19718.4
+rebec_prs,cell_area_um2,20245.8
 rebec_prs,core_area_um2,62607
 rebec_prs,die_area_um2,64833.6
 rebec_prs,excepted_endpoints,506
 rebec_prs,exceptions,11
-rebec_prs,hold_slack_ns,0.00307
+rebec_prs,hold_slack_ns,0.000786
 rebec_prs,lane_symbol_cycles,13054
 rebec_prs,max_delays_ns,0.6896
 rebec_prs,period_ns,0.6896
-rebec_prs,power_mw,184.295
-rebec_prs,setup_slack_ns,0.027733
-rebec_prs,synth_cells,98549
-rebec_prs,timed_endpoints,197786
-rebec_prs,wire_length_um,1.04084e+06
+rebec_prs,power_mw,186.034
+rebec_prs,setup_slack_ns,0.031839
+rebec_prs,synth_cells,101636
+rebec_prs,timed_endpoints,202613
+rebec_prs,wire_length_um,956812
 rebec_prs-eco,bench_lanes,2
 rebec_prs-eco,bench_symbol_cycles,6527
 rebec_prs-eco,cell_area_um2,19383.9
