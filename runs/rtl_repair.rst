@@ -131,7 +131,10 @@ the copy fixed, both passed on the same database: ``scan-shift`` shifted
 built and passed ``make check-eco`` (3,103 banned cells replaced, 20
 instances or 0.02% changed beyond them, flow setup +23.5 ps at SS with the
 updated kit), and its whole sign-off was stopped before it ran, for lack of
-time in the session.
+time in the session. A partial sign-off of it (``--only
+slack,electrical,frozen``) passed all three groups: setup +29.3 / +132.5 /
++183.5 ps and hold +14.8 / +6.4 / +0.3 ps at SS / TT / FF, with 3,113 cells
+resized, 10 added and 1,245 moved.
 
 .. list-table:: Frozen database against the last frozen sign-off of the same flow (22cb815, RTL before the repair)
    :header-rows: 1
