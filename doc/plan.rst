@@ -964,7 +964,12 @@ vector runs need vectors made for two lanes. The runs, each selected by
        it on one bank, and five REs on one bank across a skipped PRB
        (``queue_boundary``). Four one-PRB resources that complete in falling
        index order while a 100-PRB resource drains, and drain lowest index
-       first (``drain_order``). Each part also runs alone under its own name.
+       first (``drain_order``). Slots of interleaved comb-4 and comb-2
+       resources in clusters of three PRBs with one PRB skipped between
+       them, sent with random idle cycles and again one frame later with
+       eight idle cycles before every beat, whose drained words must be
+       equal (``queue_stress``). Each part also runs alone under its own
+       name.
 
 The sign-off command runs the bench in Verilator, draws mutants of the RTL,
 and from RTL freeze on measures coverage. One drawn mutant is not caught,

@@ -2275,6 +2275,164 @@ module rebec_prs_tb;
     status_clean("STATUS after the drains");
   endtask
 
+  // Stress slots
+  localparam int STRESS_ROUNDS = 4;
+  localparam int STRESS_SYMBOLS = 4;
+  localparam int STRESS_CLUSTERS = 6;
+  localparam int STRESS_PRBS = 3;
+  localparam int STRESS_SLOT = 7;
+  localparam int STRESS_ENTRIES = 12 * STRESS_PRBS;
+
+  logic         stress_capture;
+  int           stress_pass;
+  logic [31:0]  stress_state;
+  logic [127:0] stress_words [2][64][STRESS_ENTRIES];
+  int           stress_count [2][64];
+  int           cluster_first [STRESS_SYMBOLS][STRESS_CLUSTERS];
+  int           cluster_hold [STRESS_SYMBOLS][STRESS_CLUSTERS];
+
+  // Drained words by pass, resource, word and antenna
+  always @(posedge core_clk) begin
+    int entry;
+    if (monitors_on && stress_capture && est_valid === 1'b1) begin
+      entry = 4 * int'(est_word) + int'(est_antenna);
+      if (entry < STRESS_ENTRIES) stress_words[stress_pass][est_resource][entry] = est_data;
+      stress_count[stress_pass][est_resource]++;
+    end
+  end
+
+  function automatic int stress_draw(int range);
+    stress_state = xorshift32(stress_state);
+    return int'(stress_state % 32'(range));
+  endfunction
+
+  // Every beat of the plan, then one beat of the next slot to retire the
+  // last contexts. With spread 0 the gaps are random, except from
+  // subcarrier 8 of a cluster's last PRB to subcarrier 3 of the next
+  // cluster, where beats come back to back apart from the cluster's hold
+  // before subcarrier 10. Otherwise spread idle cycles precede every beat.
+  task automatic stress_traffic(input int frame, input int spread);
+    int symbol_start;
+    int first;
+    int gap;
+    logic last_prb;
+    logic first_prb;
+    symbol_start = fifo_tail - 300;
+    for (int s = 0; s < STRESS_SYMBOLS; s++) begin
+      // PRS symbols 300 cycles apart, above the 288 that preparation needs
+      if (fifo_tail < symbol_start + 300) push_idle(symbol_start + 300 - fifo_tail);
+      symbol_start = fifo_tail;
+      for (int c = 0; c < STRESS_CLUSTERS; c++) begin
+        first = cluster_first[s][c];
+        for (int prb = first; prb < first + STRESS_PRBS; prb++) begin
+          last_prb = prb == first + STRESS_PRBS - 1;
+          first_prb = prb == first && c > 0;
+          for (int sc = 0; sc < 12; sc++) begin
+            if (spread > 0) gap = spread;
+            else if (last_prb && sc == 10) gap = cluster_hold[s][c];
+            else if ((last_prb && sc >= 8) || (first_prb && sc < 4)) gap = 0;
+            else gap = stress_draw(10) < 7 ? 0 : 1 + stress_draw(8);
+            push_re(frame, STRESS_SLOT, 3 * s + 2, prb, sc, fifo_tail + gap);
+          end
+        end
+      end
+    end
+    push_re(frame, STRESS_SLOT + 1, 0, 0, 0, fifo_tail);
+  endtask
+
+  // Six clusters of three PRBs per symbol, one PRB apart, so that the last
+  // four subcarriers of a cluster and the first four of the next reach one
+  // bank within a few cycles. The first three clusters carry comb-4
+  // resources at offsets 0 to 2 and hold subcarrier 10 back 2 to 6 cycles,
+  // while the first two REs of its group are still in the bank. The last
+  // three carry one comb-2 resource at offset 1. The slot is driven with
+  // random gaps, then one frame later with eight idle cycles before every
+  // beat. Every resource has one symbol, which is its reference symbol in
+  // both frames, and every drained word must match.
+  task automatic test_queue_stress();
+    logic [63:0] mask;
+    logic [31:0] data_state;
+    int index;
+    int base;
+    int start;
+    int first;
+    int members;
+    int k0;
+    int mismatches;
+    int frame;
+    bring_up();
+    clear_status();
+    stress_state = 32'h6A09_E667;
+    for (int s = 0; s < STRESS_SYMBOLS; s++) write_map_symbol(0, 3 * s + 2, '0);
+
+    for (int round = 0; round < STRESS_ROUNDS; round++) begin
+      // Plan and descriptors
+      mask = '0;
+      index = 0;
+      base = 0;
+      for (int s = 0; s < STRESS_SYMBOLS; s++) begin
+        start = 4 * stress_draw(8) + stress_draw(4);
+        for (int c = 0; c < STRESS_CLUSTERS; c++) begin
+          first = start + 4 * c;
+          cluster_first[s][c] = first;
+          cluster_hold[s][c] = c < 3 ? 2 + stress_draw(5) : 0;
+          k0 = 16 * (12 * first / 16);
+          members = c < 3 ? 3 : 1;
+          for (int i = 0; i < members; i++) begin
+            write_descriptor(index,
+                             desc_word0(first, STRESS_PRBS, c < 3 ? 1 : 0, c < 3 ? i : 1,
+                                        14'(1) << (3 * s + 2), stress_draw(4096), 0, 0),
+                             desc_word1(base, stress_draw(65536), stress_draw(65536),
+                                        stress_draw(65536)));
+            mask[index] = 1'b1;
+            base += (12 * (first + STRESS_PRBS) - k0 + 15) / 16;
+            index++;
+          end
+        end
+      end
+
+      // Random gaps, then the same beats spread out one frame later
+      for (int r = 0; r < 64; r++) begin
+        stress_count[0][r] = 0;
+        stress_count[1][r] = 0;
+      end
+      data_state = stress_state;
+      stress_capture = 1'b1;
+      for (int pass = 0; pass < 2; pass++) begin
+        frame = 100 + 2 * round + pass;
+        stress_pass = pass;
+        stream_state = data_state;
+        arm_bank(0, frame, STRESS_SLOT, mask);
+        push_idle(500);
+        for (int r = 0; r < index; r++) expect_pattern(r, prb_range(0, STRESS_PRBS - 1));
+        stress_traffic(frame, pass == 0 ? 0 : 8);
+        drain_and_release(mask, 4000);
+      end
+      stress_capture = 1'b0;
+
+      // Both passes word for word
+      mismatches = 0;
+      for (int r = 0; r < index; r++) begin
+        if (stress_count[0][r] != STRESS_ENTRIES || stress_count[1][r] != STRESS_ENTRIES)
+          fail($sformatf("round %0d resource %0d drained %0d and %0d words, expected %0d", round, r,
+                         stress_count[0][r], stress_count[1][r], STRESS_ENTRIES));
+        for (int entry = 0; entry < STRESS_ENTRIES; entry++) begin
+          if (stress_words[0][r][entry] !== stress_words[1][r][entry]) begin
+            if (mismatches < 8)
+              fail($sformatf("round %0d resource %0d word %0d antenna %0d is %h with gaps, %h spread out",
+                             round, r, entry / 4, entry % 4, stress_words[0][r][entry],
+                             stress_words[1][r][entry]));
+            mismatches++;
+          end
+        end
+      end
+      if (mismatches > 0)
+        fail($sformatf("round %0d: %0d drained words differ between the passes", round, mismatches));
+      note($sformatf("round %0d: %0d resources, %0d blocks", round, index, base));
+    end
+    status_clean("STATUS after the stress slots");
+  endtask
+
   // COMMAND and the unused words below 0x080 against the bank registers
   task automatic test_command_read();
     logic [12:0] unused [10] = '{13'h038, 13'h03C, 13'h060, 13'h064, 13'h068, 13'h06C, 13'h070,
@@ -2394,6 +2552,9 @@ module rebec_prs_tb;
     stream_prs = -16;
     stream_state = 32'h2545_F491;
     drain_order_count = 0;
+    stress_capture = 1'b0;
+    stress_pass = 0;
+    stress_state = 32'h6A09_E667;
   endtask
 
   // Both resets, as at power-up or between vector files
@@ -2516,6 +2677,7 @@ module rebec_prs_tb;
       "queue_gaps": test_queue_gaps();
       "queue_boundary": test_queue_boundary();
       "drain_order": test_drain_order();
+      "queue_stress": test_queue_stress();
       "command_read": test_command_read();
       "queues": begin
         test_command_read();
@@ -2528,6 +2690,9 @@ module rebec_prs_tb;
         wait_drains(20000);
         reset_both();
         test_drain_order();
+        wait_drains(20000);
+        reset_both();
+        test_queue_stress();
       end
       default: fail($sformatf("no test named %s", test_name));
     endcase
