@@ -171,12 +171,19 @@ Unchecked and open
 ------------------
 
 - The ECO database's whole sign-off.
-- Four mutants of the new queue logic survive the bench. Each changes only
-  the order or grouping of word operations, which at two lanes leaves the
-  ports unchanged in every bench run. ``make bank-queue`` catches all four
-  on the engine alone: the age bit (30) in 5 of 60 runs, the sealing
-  condition (95) in 43, and sealing after one idle cycle (99 and 102, one
-  mutant at the engine) in 1, at four lanes.
+- Four mutants of the new queue logic survived the bench of the whole run.
+  ``make bank-queue`` catches all four on the engine alone: the age bit
+  that is never cleared (30) in 5 of 60 runs, the sealing update with
+  ``fits_tail`` inverted (95) in 43, and sealing after one idle cycle (99
+  and 102, one mutant at the engine) in 1, at four lanes. The bench's
+  ``queue_stress`` now catches 30 (the queue stops) and 95 (drained words
+  differ from the same beats spread out), and ``signoff run --only
+  lock,design,bench,coverage,mutants`` at commit 930e04f passed with 96.7%
+  of all mutants and 90% in control, survivors 21, 99 and 102. Sealing
+  after one idle cycle only splits groups into more word operations, and at
+  two lanes a bank gets an RE every second cycle at most, so the port keeps
+  up and no bench run sees it. The bench runs took 47 s, over the sign-off's
+  40 s note.
 - The east region is 0.4 points over the plan's 60% bound.
 - Hold at FF is +0.8 ps at sign-off against +5.0 ps in the flow, the
   extraction difference of design review H1.
