@@ -531,18 +531,20 @@ xcheck-bad:
 	  tail -n 30 $(XCHECK_DIR)/unreset.log; echo "xcheck-bad: the run failed for another reason"; exit 1; \
 	fi
 
-# Stress of one bank engine: whole-PRB symbols with PRB gaps, idle cycles,
-# four rows to a group, drain claims at every antenna's delay and block
-# clears, at two and four lanes. No RE may be lost and every word must hold
-# its sum.
+# Stress of one bank engine: worst bursts, then whole-PRB symbols with PRB
+# gaps, idle cycles, four rows to a group or an RE missing at any position,
+# drain claims 16 cycles apart at every antenna's delay and block clears, at
+# two and four lanes. No RE may be lost and every word must hold its sum.
 BANK_QUEUE_DIR := $(CHECKS_DIR)/bank_queue
 BANK_QUEUE_FILES = $(RTL_FILES) $(wildcard models/*.v) tb/bank_queue_tb.sv
+# Seed of the first random stream; the streams that follow take the next ones
+BANK_QUEUE_SEED ?= 1
 
 .PHONY: bank-queue bank-queue-bad
 bank-queue:
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN_JSON) has no list under files"; exit 1; }
 	@mkdir -p $(BANK_QUEUE_DIR)
-	printf '%s\n' $(BANK_QUEUE_FILES) > $(BANK_QUEUE_DIR)/files.f
+	printf '%s\n' $(BANK_QUEUE_FILES) +seed=$(BANK_QUEUE_SEED) > $(BANK_QUEUE_DIR)/files.f
 	$(call run_check_sim,$(BANK_QUEUE_DIR)/files.f,bank_queue_tb,$(BANK_QUEUE_DIR)/bank_queue.log) \
 	  || { tail -n 30 $(BANK_QUEUE_DIR)/bank_queue.log; exit 1; }
 	@grep '^bank-queue' $(BANK_QUEUE_DIR)/bank_queue.log
@@ -558,7 +560,7 @@ bank-queue-bad:
 	@mkdir -p $(dir $(BANK_QUEUE_BAD_COPY))
 	sed 's/(fits_tail | other_free | tail_free)/(fits_tail | other_empty)/' $(BANK_QUEUE_BAD_SOURCE) > $(BANK_QUEUE_BAD_COPY)
 	@if cmp -s $(BANK_QUEUE_BAD_SOURCE) $(BANK_QUEUE_BAD_COPY); then echo "bank-queue-bad: no slot choice found"; exit 1; fi
-	printf '%s\n' $(patsubst $(BANK_QUEUE_BAD_SOURCE),$(BANK_QUEUE_BAD_COPY),$(BANK_QUEUE_FILES)) > $(BANK_QUEUE_DIR)/empty_slot.f
+	printf '%s\n' $(patsubst $(BANK_QUEUE_BAD_SOURCE),$(BANK_QUEUE_BAD_COPY),$(BANK_QUEUE_FILES)) +seed=$(BANK_QUEUE_SEED) > $(BANK_QUEUE_DIR)/empty_slot.f
 	@$(call run_check_sim,$(BANK_QUEUE_DIR)/empty_slot.f,bank_queue_tb,$(BANK_QUEUE_DIR)/empty_slot.log) \
 	  || { tail -n 30 $(BANK_QUEUE_DIR)/empty_slot.log; echo "bank-queue-bad: the run failed for another reason"; exit 1; }
 	@if grep -q '^bank-queue passed' $(BANK_QUEUE_DIR)/empty_slot.log; then \

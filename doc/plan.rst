@@ -322,24 +322,32 @@ of the same position comes 16 cycles after it or later, and 24 or later where
 the first RE is in the second of two groups back to back.
 
 Against that, an RE waits for its group to be sealed (three cycles after the
-first RE of a group that comes one beat a cycle), then for the operations of
-older REs. The port serves four operations in eight cycles when busy, because
+first RE of a group that comes one beat a cycle, four where the group's
+fourth subcarrier carries no RE, since the first RE of the next group then
+seals it), then for the operations of older REs. The port serves four operations in eight cycles when busy, because
 each read is followed by its write four cycles later. The drain claims only a
-bank that held no accumulation in the cycle before, so at most one claim,
-seen 6 to 12 cycles after it was made, falls into a burst and costs it four
-grant cycles. The worst burst is two groups back to back, each of four REs in
-four rows (four comb-4 resources), with such a claim at its start.
+bank that held no accumulation in the cycle before, and one bank at most
+every 16 cycles (a word every fourth cycle at most, words rotating over the
+four banks, and 16 cycles of settling after it takes a resource), so at most
+one claim, seen 6 to 12 cycles after it was made, falls into a burst and
+costs it four grant cycles. The worst bursts are two groups back to back,
+each of four REs in four rows (four comb-4 resources), or of three REs in
+three rows with no RE on the fourth subcarrier, with such a claim at their
+start.
 
-``make bank-queue`` checks the bound on one bank engine. It runs that burst
+``make bank-queue`` checks the bound on one bank engine. It runs both bursts
 with the claim at each antenna's delay, made in the cycle of the first RE or
 up to two cycles earlier: each entry of the first group was free within 15
-cycles of its load and each of the second within 19, against the 16 and 24
-cycles before the REs that need them. It then drives whole-PRB symbols with
-more PRB gaps than twelve contexts allow, idle cycles, four rows to a group,
-drain claims at each antenna's delay and block clears, at two and four lanes.
-In 48 runs of 50,000 cycles (157,837 REs) no RE was lost and every word held
-its sum, and where the other entry of a position was held, the entry an RE
-took had been free for one cycle at least.
+cycles of its load with four REs a group and within 16 with three, and each
+of the second within 19, against the 16 and 24 cycles before the REs that
+need them. At four lanes the bound therefore holds with no cycle to spare.
+It then drives whole-PRB symbols with more PRB gaps than twelve contexts
+allow, idle cycles, four rows to a group or one of the four offsets without
+a resource, drain claims to the bank 16 cycles apart at least at each
+antenna's delay, and block clears, at two and four lanes. In 72 runs of
+50,000 cycles (257,872 REs) no RE was lost and every word held its sum. In
+two of them, both at four lanes, an RE took an entry in the cycle it became
+free while the other entry of its position was held.
 
 Drain
 ~~~~~

@@ -23,12 +23,15 @@ We first let an RE take any entry of its position that is neither waiting
 nor issued, in either slot, and kept the older slot first. A stress run of
 the engine alone then lost one RE in 29,073 at four lanes with every
 subcarrier a PRS RE: REs that joined the older slot went ahead of the
-tail's, which starved. Operations are now chosen oldest first by an age
-matrix over the eight entries (28 bits a bank). The bound that follows from
-the input, and the figures that check it, are in the plan (Bank engine).
+tail's, which starved. That stress drove drain claims closer than the drain
+makes them (Bank queue check corrected, below), so whether that choice fails
+on the real input was not settled. Operations are now chosen oldest first by
+an age matrix over the eight entries (28 bits a bank). The bound that
+follows from the input, and the figures that check it, are in the plan (Bank
+engine).
 
-``make bank-queue`` on the engine before and after the repair (60 runs: 12
-worst bursts and 48 random streams of 50,000 cycles):
+``make bank-queue`` as corrected (96 runs: 24 worst bursts and 72 random
+streams of 50,000 cycles), on the engine before and after the repair:
 
 .. list-table::
    :header-rows: 1
@@ -38,16 +41,58 @@ worst bursts and 48 random streams of 50,000 cycles):
      - REs lost
      - Worst burst, first and second group free within
    * - before the repair
-     - 35 of 48
-     - 590
-     - 15 and 19 cycles
+     - 53 of 72
+     - 1,175
+     - 16 and 15 cycles
    * - repaired
-     - 0 of 48 (157,837 REs)
+     - 0 of 72 (257,872 REs)
      - 0
-     - 15 and 19 cycles
+     - 16 and 19 cycles
 
-``make bank-queue-bad`` runs the same stress on a copy whose slot choice is
-the one before the repair and fails on the first lost RE.
+The bound is 16 cycles for the first group and 24 for the second. ``make
+bank-queue-bad`` runs the same stress on a copy whose slot choice is the one
+before the repair and fails on the first lost RE.
+
+Bank queue check corrected
+--------------------------
+
+The first version of ``make bank-queue`` (commit 337a982) let its drain
+claim the bank every fourth cycle. The drain claims a word at most every
+fourth cycle, the words rotate over the four banks, and it settles for 16
+cycles after taking a resource, so one bank sees a claim every 16 cycles at
+most. With claims four cycles apart, two claims fell into one burst, and the
+repaired engine lost one RE in 1 of 40 further streams at four lanes (every
+subcarrier an RE, no idle cycles, claim delay 12), a case the real input
+cannot make. The figures that version gave (no loss in 48 streams, 590 REs
+lost before the repair, and the four-lane catch of survivors 99 and 102)
+rest on that stress, and are replaced here.
+
+The check now spaces the claims to one bank by 16 cycles and makes one in
+every second cycle that allows it, adds streams in which one of the four
+comb-4 offsets has no resource, so that a group has a cycle with no RE at
+any position, and adds the worst burst with three REs a group. That burst
+showed that the plan's worst burst was not the worst: a group whose fourth
+subcarrier carries no RE is sealed only by the next group's first RE, a
+cycle later than by position 3, and its entries were free within 16 cycles,
+against the 16 cycles before the RE that needs them, where the plan's burst
+left one cycle. The plan (Bank engine) now derives the bound with it. No RE is lost, but at four lanes there is no cycle to
+spare; at two lanes a bank gets an RE every second cycle at most.
+
+``make bank-queue BANK_QUEUE_SEED=N`` starts the streams at seed N. Runs at
+seeds 1 and 101 to 1401 in steps of 100 (1,080 streams, 3,883,468 REs)
+lost no RE and held every sum. In 43 of them, all at four lanes, an RE took
+an entry in the cycle it became free while the other entry of its position
+was held; at two lanes such an entry had been free for 4 cycles at least.
+
+The mutants of the queue logic, on the engine alone with the corrected
+check: the age bit that is never cleared (30) loses REs in 2 of 96 runs,
+the sealing update with ``fits_tail`` inverted (95) leaves wrong words in 53
+of 96, and sealing after one idle cycle (99 and 102, one mutant at the
+engine) passes all 96, and all 1,080 streams of the seeds above. That
+mutant only splits a group into more word operations, at most one for each
+RE, and seals earlier, never later; its worst burst freed the first group
+within 15 cycles. No test was found that
+catches it.
 
 Drain order and COMMAND
 -----------------------
@@ -172,18 +217,15 @@ Unchecked and open
 
 - The ECO database's whole sign-off.
 - Four mutants of the new queue logic survived the bench of the whole run.
-  ``make bank-queue`` catches all four on the engine alone: the age bit
-  that is never cleared (30) in 5 of 60 runs, the sealing update with
-  ``fits_tail`` inverted (95) in 43, and sealing after one idle cycle (99
-  and 102, one mutant at the engine) in 1, at four lanes. The bench's
-  ``queue_stress`` now catches 30 (the queue stops) and 95 (drained words
-  differ from the same beats spread out), and ``signoff run --only
-  lock,design,bench,coverage,mutants`` at commit 930e04f passed with 96.7%
-  of all mutants and 90% in control, survivors 21, 99 and 102. Sealing
-  after one idle cycle only splits groups into more word operations, and at
-  two lanes a bank gets an RE every second cycle at most, so the port keeps
-  up and no bench run sees it. The bench runs took 47 s, over the sign-off's
-  40 s note.
+  The bench's ``queue_stress`` now catches 30 (the queue stops) and 95
+  (drained words differ from the same beats spread out), and ``signoff run
+  --only lock,design,bench,coverage,mutants`` at commit 930e04f passed with
+  96.7% of all mutants and 90% in control, survivors 21, 99 and 102.
+  Sealing after one idle cycle (99 and 102) only splits groups into more
+  word operations and seals earlier; no bench run and no run of the
+  corrected ``make bank-queue`` catches it (above), and it stays a
+  survivor. The bench runs took 47 s, over the sign-off's 40 s note.
+- At four lanes the bank queue's bound holds with no cycle to spare (above).
 - The east region is 0.4 points over the plan's 60% bound.
 - Hold at FF is +0.8 ps at sign-off against +5.0 ps in the flow, the
   extraction difference of design review H1.

@@ -5,6 +5,7 @@ module bank_queue_tb;
 
   localparam int CYCLES = 50000;
   localparam int ROWS = 200;
+  localparam int CLAIM_SPACING = 16;
 
   logic clk = 1'b0;
   always #0.5 clk = ~clk;
@@ -77,6 +78,7 @@ module bank_queue_tb;
   int spacing;
   int claim_delay;
   int failures;
+  int runs;
   int lost;
   int longest_hold;
   int least_margin;
@@ -96,7 +98,9 @@ module bank_queue_tb;
   // Symbols of whole PRBs in rising k, with PRBs skipped between ranges.
   // A PRS symbol starts 288 cycles after the one before at the earliest.
   // interleaved = 1 makes every subcarrier an RE of one of four comb-4
-  // resources, so each group of four holds four rows. spacing 0 puts
+  // resources, so each group of four holds four rows, and interleaved = 2
+  // leaves one random offset of the four without a resource, so a group has
+  // a cycle without an RE at any position. spacing 0 puts
   // random idle cycles between beats, 1 none and 2 one before every odd
   // subcarrier. At two lanes PRS REs are two cycles apart at least.
   task automatic make_stream();
@@ -109,6 +113,7 @@ module bank_queue_tb;
     int base [4];
     int combs [4];
     int prb;
+    int missing;
     combs = '{2, 4, 6, 12};
     beat_kind.delete();
     beat_position.delete();
@@ -128,10 +133,11 @@ module bank_queue_tb;
         end
       end
       symbol_start = cycle;
-      resources = 1 + pick(4);
+      resources = interleaved == 2 ? 3 : 1 + pick(4);
+      missing = pick(4);
       for (int r = 0; r < 4; r++) begin
-        comb[r] = interleaved ? 4 : combs[pick(4)];
-        offset[r] = interleaved ? r : pick(comb[r]);
+        comb[r] = interleaved != 0 ? 4 : combs[pick(4)];
+        offset[r] = interleaved == 1 ? r : interleaved == 2 ? (missing + 1 + r) % 4 : pick(comb[r]);
         base[r] = 16 * pick(12);
       end
       prb = pick(8);
@@ -173,8 +179,10 @@ module bank_queue_tb;
   // with a drain claim made in the cycle of the first RE or up to two
   // cycles earlier. An entry of the first group must be free 16 cycles after
   // its load, when the RE two places behind can come, and one of the second
-  // group 24 cycles after.
-  task automatic run_burst(int delay, int lead);
+  // group 24 cycles after. With positions = 3 the last subcarrier of each
+  // group carries no RE, so the first group is sealed only by the first RE
+  // of the second.
+  task automatic run_burst(int delay, int lead, int positions);
     reset = 1'b1;
     in_valid = 1'b0;
     in_elsewhere = 1'b0;
@@ -189,7 +197,7 @@ module bank_queue_tb;
     repeat (20) @(negedge clk);
     slot_wait = '{0, 0};
     for (int cycle = 0; cycle < 40; cycle++) begin
-      in_valid = cycle < 8;
+      in_valid = cycle < 8 && cycle % 4 < positions;
       in_position = 2'(cycle % 4);
       in_row = 8'(cycle + 1);
       claim_read = cycle == delay - lead;
@@ -197,8 +205,9 @@ module bank_queue_tb;
       claim_block = cycle == delay - lead - 4 || cycle == delay - lead - 3;
       @(negedge clk);
     end
-    $display("bank-queue: burst, claim delay %2d, claim made in cycle %0d: first group free within %0d cycles, second within %0d",
-             delay, -lead, slot_wait[0], slot_wait[1]);
+    $display("bank-queue: burst of %0d REs a group, claim delay %2d, claim made in cycle %0d: first group free within %0d cycles, second within %0d",
+             positions, delay, -lead, slot_wait[0], slot_wait[1]);
+    runs++;
     if (lost != 0 || slot_wait[0] > 16 || slot_wait[1] > 24) failures++;
   endtask
 
@@ -257,11 +266,14 @@ module bank_queue_tb;
       end
 
       // The drain claims only a bank that held no accumulation in the cycle
-      // before, and the read comes claim_delay cycles after the claim.
+      // before, and the read comes claim_delay cycles after the claim. It
+      // claims a word at most every fourth cycle and the words rotate over
+      // the four banks, and it waits 16 cycles after taking a resource, so
+      // the claims of one bank are 16 cycles apart at least.
       claim_read = 1'b0;
       claim_clear = 1'b0;
       claim_block = 1'b0;
-      if (busy == 1'b0 && cycle - last_claim >= 4 && pick(8) == 0) begin
+      if (busy == 1'b0 && cycle - last_claim >= CLAIM_SPACING && pick(2) == 0) begin
         claim_at.push_back(cycle + claim_delay);
         claim_rows.push_back(ROWS + pick(256 - ROWS));
         last_claim = cycle;
@@ -306,6 +318,7 @@ module bank_queue_tb;
           end
     $display("bank-queue: lanes %0d interleaved %0d spacing %0d claim delay %2d: %0d lost, %0d words wrong, longest hold %0d cycles, least margin %0d cycles",
              lanes, interleaved, spacing, claim_delay, lost, mismatches, longest_hold, least_margin);
+    runs++;
     if (lost != 0 || mismatches != 0) failures++;
   endtask
 
@@ -349,19 +362,22 @@ module bank_queue_tb;
   initial begin
     int seed;
     failures = 0;
+    runs = 0;
     total_res = 0;
     held_q = '0;
-    seed = 1;
+    // +seed=N sets the first stream's seed, 1 unless given
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
     lost = 0;
     for (int delay = 6; delay <= 12; delay += 2)
       for (int lead = 0; lead < 3; lead++)
-        run_burst(delay, lead);
+        for (int positions = 4; positions >= 3; positions--)
+          run_burst(delay, lead, positions);
     for (int slot = 0; slot < 2; slot++)
       for (int position = 0; position < 4; position++)
         free_since[slot][position] = -1000;
     foreach (lanes_list[l]) begin
       lanes = lanes_list[l];
-      for (interleaved = 0; interleaved < 2; interleaved++) begin
+      for (interleaved = 0; interleaved < 3; interleaved++) begin
         for (spacing = 0; spacing < 3; spacing++) begin
           for (claim_delay = 6; claim_delay <= 12; claim_delay += 2) begin
             run_once(seed);
@@ -371,7 +387,7 @@ module bank_queue_tb;
       end
     end
     if (failures == 0) $display("bank-queue passed: %0d REs", total_res);
-    else $display("bank-queue failed: %0d of 60 runs", failures);
+    else $display("bank-queue failed: %0d of %0d runs", failures, runs);
     $finish;
   end
 
