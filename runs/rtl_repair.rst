@@ -75,7 +75,10 @@ showed that the plan's worst burst was not the worst: a group whose fourth
 subcarrier carries no RE is sealed only by the next group's first RE, a
 cycle later than by position 3, and its entries were free within 16 cycles,
 against the 16 cycles before the RE that needs them, where the plan's burst
-left one cycle. The plan (Bank engine) now derives the bound with it. No RE is lost, but at four lanes there is no cycle to
+left one cycle. The plan (Bank engine) now derives the bound with it. A
+copy of the check that made the burst's claim anywhere from 12 cycles
+before the first RE to 6 after it gave the same worst figures, 16 and 19
+cycles. No RE is lost, but at four lanes there is no cycle to
 spare; at two lanes a bank gets an RE every second cycle at most.
 
 ``make bank-queue BANK_QUEUE_SEED=N`` starts the streams at seed N. Runs at
