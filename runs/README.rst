@@ -338,6 +338,15 @@ edge.
      - sign-off setup +31.8 (SS), hold +0.8 (FF); 186.0 mW; overflow 0 / 0 tracks; router markers 0
      - 15,957
      - ``rtl_repair.rst``
+   * - the same design's kit-update ECO, ``make THREADS=8 signoff-eco`` at commit 03c7e01, SIGNOFF PASS
+     - 2
+     - 101,636
+     - ECO database, whole sign-off
+     - +23.5
+     - 0.0
+     - sign-off setup +29.3 (SS), hold +0.3 (FF); 186.6 mW; router markers 0; 3,103 banned cells replaced, 20 changes beyond
+     - 20,292 (sign-off)
+     - ``rtl_repair.rst``
 
 Cell area is the synthesized standard-cell area by Liberty, without the
 23,555 um2 of macros.
@@ -403,5 +412,5 @@ Records
        margin that the hold steps keep, and the figures before and after.
    * - ``rtl_repair.rst``
      - The bank queue, drain order and COMMAND read faults, their repair and
-       bench tests, the bank queue stress, and the whole sign-off of the
-       repaired design.
+       bench tests, the bank queue stress and its correction, and the whole
+       sign-off of the repaired design on both databases.

@@ -177,12 +177,8 @@ the copy fixed, both passed on the same database: ``scan-shift`` shifted
 31,991 bits through 17 chains. ``check-scan``, ``xcheck`` and ``vt-share``
 (SLVT 9.77% of logic cells) passed in the run. The ECO database was then
 built and passed ``make check-eco`` (3,103 banned cells replaced, 20
-instances or 0.02% changed beyond them, flow setup +23.5 ps at SS with the
-updated kit), and its whole sign-off was stopped before it ran, for lack of
-time in the session. A partial sign-off of it (``--only
-slack,electrical,frozen``) passed all three groups: setup +29.3 / +132.5 /
-+183.5 ps and hold +14.8 / +6.4 / +0.3 ps at SS / TT / FF, with 3,113 cells
-resized, 10 added and 1,245 moved.
+instances or 0.02% changed beyond them, flow setup +23.5 ps at SS and hold
++5.1 ps at FF with the updated kit).
 
 .. list-table:: Frozen database against the last frozen sign-off of the same flow (22cb815, RTL before the repair)
    :header-rows: 1
@@ -215,10 +211,47 @@ resized, 10 added and 1,245 moved.
      - 96.7%, 100%
      - 93.3%, 85%
 
+ECO whole run
+-------------
+
+``make THREADS=8 signoff-eco`` ran from a clean clone of commit 03c7e01,
+whose flow inputs are those of 92bae4b, on the frozen database above. It
+reused the ECO database and ran the sign-off of the updated kit in 2 h 24 min
+at six jobs, then ``make check-eco``:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 4209 s
+   PASS  gatesim      24 of 24 items passed, 7205 s
+   PASS  power        4 of 4 items passed, 7376 s
+   PASS  ir           2 of 2 items passed, 8014 s
+           drop/VDD: 1.3807 % (at most 2), 9.66 mV at clkbuf_5_4__f_core_clk (72.846, 68.31)
+           drop/VSS: 1.4371 % (at most 2), 10.1 mV at clkbuf_4_17__f_core_clk (272.646, 164.16)
+   PASS  drc          3 of 3 items passed, 8100 s
+   PASS  mutants      2 of 2 items passed, 8644 s
+           note: survivor 21 (all): rtl/prs_buffer.sv:157: u_buffer.clear_settle_q[1] stuck at 0
+           note: survivor 99 (control): rtl/prs_bank_engine.sv:554: 'in_elsewhere || idle_q' stuck at 1
+           note: survivor 102 (control): rtl/prs_bank_engine.sv:513: ... idle_q stuck at 1
+   SIGNOFF PASS rebec_prs-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +29.3 / +132.5 / +183.5 ps in func and bist and +401.9 ps in shift
+at SS, and hold +14.8 / +6.4 / +0.3 ps, at SS / TT / FF; power 186.6 mW on
+the workload (an estimate, since the SRAMs have typical views only) and
+cell area 20,292.2 um2. The worst hold path at FF runs from a bank engine's
+``pend_q`` to another bank's write word; on the frozen database it was
+between two stages of an accumulator's claim row (+0.8 ps). The bench
+passed 16 of 16 items (its runs took 44 s, over the 40 s note), lines and
+branches were 99.4% and 99.1% covered, and 96.7% of all mutants and 90% in
+control were caught. ``make
+check-eco`` passed: no banned cell, 20 instances changed beyond the banned
+replacements (0.02%, limit 4%), macros, pins and die as frozen, SLVT 9.77%
+of logic cells, no router marker. ``make
+eco-change-list`` wrote ``eco/change_list.csv`` from that database (3,133
+rows).
+
 Unchecked and open
 ------------------
 
-- The ECO database's whole sign-off.
 - Four mutants of the new queue logic survived the bench of the whole run.
   The bench's ``queue_stress`` now catches 30 (the queue stops) and 95
   (drained words differ from the same beats spread out), and ``signoff run
