@@ -312,14 +312,18 @@ its operation.
 An RE is lost only if both entries of its position are held when it comes,
 that is, if the two REs before it at that position are both unfinished. The
 bound follows from the input. The subcarriers of one bank and position lie 16
-apart in k, and within a symbol the FFT delivers whole PRBs in increasing k.
-A PRB holds three groups of three different banks, so a bank gets at most one
-group per PRB. Two groups of a bank can come back to back (the last group of
-one PRB and the first of the next one present, also across a symbol
-boundary), but the next two then come 12 and 24 beats after the second at
-the earliest. With at most one beat a cycle, the RE two places behind an RE
-of the same position comes 16 cycles after it or later, and 24 or later where
-the first RE is in the second of two groups back to back.
+apart in k. Within a symbol the FFT delivers whole PRBs in increasing k, but
+a symbol may end part way through a PRB. A PRB holds three groups of three
+different banks, so a bank gets at most one group per PRB. Two groups of a
+bank can come back to back (the last group of one PRB and the first of the
+next one present, also across a symbol boundary), but the next two then come
+12 and 24 beats after the second at the earliest. With at most one beat a
+cycle, the RE two places behind an RE of a whole group comes 16 cycles after
+it or later, and 24 or later where the first RE is in the second of two
+groups back to back. A group cut to m REs by the end of its symbol is sealed
+by the next RE m cycles after its first, and the RE two places behind comes
+12 + m cycles after it, so it has the same 12 cycles from its seal as a group
+of three.
 
 Against that, an RE waits for its group to be sealed (three cycles after the
 first RE of a group that comes one beat a cycle, four where the group's
